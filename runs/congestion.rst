@@ -30,5 +30,45 @@ would spread along its channel. It was judged at global route on run 14's script
 and setup after the tree barely moved (318 to 340 ps, -20.7 ps), and the overflow rose to 31 tracks, so
 it was not kept. A first form that reached the macros' edges failed the row check on the end caps.
 
-What was not done. No second or third attempt was made on this item, and the congestion map of the seam
-attempt was not read. Overflow stays open in ``signoff/pending`` with run 14's figure.
+Attempts 2 and 3
+----------------
+
+Both were judged at global route from run 14's scripts and netlist. The floorplan, placement and tree
+databases of the runs before attempt 3 carry the same hashes as run 14's, so the layout up to the tree is
+run 14's.
+
+Attempt 2, the router's own passes. Run 14's global route stopped at the flow's default of 30 passes
+against congestion while it was still taking overflow off (26, 19, 15, 15 and 13 tracks in the last five
+passes). With 100 passes (``make grt GLOBAL_ROUTE_ARGS='-congestion_iterations 100
+-congestion_report_iter_step 10 -verbose'``) the first route ended at 6 tracks, 5 of them on M6 and 1 on
+M7, and stayed at 6 through the repairs. The six edges are the same spot in channel B (x 174 to 186 um,
+y 74 to 77 um) and one at (176.1, 38.8). The layout routed from it, though, lost 17.3 ps of setup at SS
+before the ECO (+3.7 to -13.6 ps, at the enable of the clock gate ``u_reproject/u_counter_gate``) and
+the ECO's three rounds ended at -13.5 ps, so the setting was not kept.
+
+Attempt 3, the placer's routability aim. The placer ends run 14 with its own estimate of the busiest 1%
+of the die at 1.105 times its aim of 1.0 (``GPL-0047``). With the aim at 0.9
+(``GLOBAL_PLACEMENT_ARGS=-routability_target_rc_metric 0.9``) and attempt 2's passes, it ended at 1.186
+times the lower aim, and global route at 80 tracks over after the repairs (83 after the first route). Not
+kept.
+
+Cause read at the six edges of attempt 2. The congestion report names 170 nets at them. Of their drivers,
+70 are slew and load repair buffers (``load_slew``), 58 setup repair buffers (``rebuffer``), 18 the read
+outputs of bank 3's four macros, 8 other cells of the window, 10 cells of the crossbar and 6 clock tree
+buffers. Of the 170 nets, 162 have every pin inside channel B (x 163 to 191 um), the other 8 span
+at most 55.6 um east to west, and 96 span 20 um or more north to south. The crowding is the window's own traffic in the channel
+and the buffer trees that repair grows on it, which is the buffering of class E
+(``signoff/pending``, row ``register_copies``), not traffic passing through.
+
+=========================================  ==============  ==============================
+layout, judged at global route             tracks over     where
+=========================================  ==============  ==============================
+run 14                                     12              channel B seam of bank 3
+attempt 1, half density at the seams       31              not read
+attempt 2, 100 router passes               6               channel B seam of bank 3
+attempt 3, routability aim 0.9             80              not read
+=========================================  ==============  ==============================
+
+What stays open. Overflow stays in ``signoff/pending`` with run 14's 12 tracks, since the release layout
+keeps run 14's settings. The congestion maps of attempts 1 and 3 were not read. No attempt moved the
+window's buffer trees, which is where the overflow comes from.

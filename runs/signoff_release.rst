@@ -90,4 +90,57 @@ the same build at ``-j 6``. All eleven passed in 36 minutes::
           equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners,
           parasitics, clocks, electrical, rebuilt, levels, faults
 
-A whole ``make signoff`` from a clean checkout with the committed file has not been run.
+Clean ``make signoff`` with the committed figures
+-------------------------------------------------
+
+``make signoff`` then ran from a clean clone of commit d94a9c7, which holds the committed
+``runs/signoff.csv`` and the same flow scripts as 42e3902, with an empty build folder, in 72 minutes.
+The layout it built is run 14 again: the whole sign-off gave the same figures, and the record check
+compared them with the committed file. The sign-off command's summary::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       20 of 20 items passed
+    figures: bench_lanes=4 bench_latency_cycles=15 bench_tile_cycles=128 synth_cells=84367
+      die_area_um2=75816 core_area_um2=74607 cell_area_um2=21246 wire_length_um=1.4784e+06
+      power_mw=175.17 period_ns=0.7407 setup_slack_ns=0.000165 hold_slack_ns=0.002741
+      timed_endpoints=1.2412e+05 exceptions=18 excepted_endpoints=871 max_delays_ns=27.703
+      tile_throughput=512 die_aspect=1.4952
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks then ran on the same build, and the target ended with an error because one failed::
+
+    CLOCK TREE CHECK FAIL     29 pins over 50 ps at SS (worst 65.0 ps), 2 at FF and at TT
+    AGED TIMING PASS          setup +0.3 ps at SS, hold +1.5 ps at FF
+    VT MIX PASS               SLVT 14.4% of 134,236 logic cells
+    SCAN SHIFT PASS           60 chains, longest 479 flops
+    RESET CHECK PASS          RTL and netlist, 4,558 samples each, none unknown
+
+The synthesized count in the figures, 84,367, leaves out the 20 macros that the synthesis report's
+84,387 counts.

@@ -46,16 +46,15 @@ sign-off record, runs/README.rst every run, and doc/release.rst the release.
 
 ## What is closed and what is open
 
-Run 14 is signed off by the sign-off command's whole run with `--record`:
-**SIGNOFF PASS** (28 checks passed, six not applicable), on the layout that
-`make signoff` built from a clean checkout of commit 42e3902. That build's own
-whole run, without `--record`, ended SIGNOFF FAIL on the record check alone,
-because runs/signoff.csv held only the bench figures. The recording run wrote
-the layout's figures there, and that file is committed after 42e3902. A clean
-`make signoff` with the committed file has not been run whole again. The checks
-that give those figures, run once more on the same build with the committed
-file, passed, the record check with them (19 of 19 items, SIGNOFF PARTIAL
-since the other checks were not run; runs/signoff_release.rst).
+Run 14 is signed off. `make signoff` from a clean checkout of commit d94a9c7
+(release 1.0's scripts with the committed runs/signoff.csv) with an empty build
+folder rebuilt run 14 and ended **SIGNOFF PASS tru: 29 passed** (five checks
+not applicable), the record check included (20 of 20 items). The target itself
+ends with an error, because our clock-tree check fails (below). The first clean
+build at 42e3902 had ended SIGNOFF FAIL on the record check alone, since
+runs/signoff.csv then held only the bench figures; a run with `--record` on
+that build wrote the layout's figures, which are committed
+(runs/signoff_release.rst).
 
 The slack margins are thin, +0.17 ps of setup at SS and +2.74 ps of hold at
 FF. Our own checks on run 14 pass except the clock-tree check (below): aged
@@ -85,7 +84,10 @@ Open (signoff/pending, each with its figure and what was tried):
 * The register copies for the wide selects are not in the RTL, for the same
   reason, so layout still adds about 50,000 cells to synthesis.
 * Global routing ends 12 tracks over at one channel seam (the router is
-  clean). One attempt on it made it worse.
+  clean). Three attempts: half density at the seams (31), 100 router passes
+  (6, but the layout routed from it lost 17 ps of setup) and a tighter
+  placement aim (80). The tracks over carry the window's own buffer trees in
+  channel B, which is the buffering above (runs/congestion.rst).
 * The timing model is up to 13.5 ps pessimistic for hold at some ports, for
   reasons not found.
 
