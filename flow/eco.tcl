@@ -108,6 +108,188 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
 }
 
+# Clock tree slew on extracted wires (ECO_CLOCK_SLEW=0 leaves it out, as in run 14)
+# The specification limits the slew at every clock tree pin to 50 ps at SS. The tree builder sizes its
+# buffers on estimated M5 wires, and the extracted upper nets on M6 and M7 with their wider rule carry more
+# load, so some tree nets end over the limit (run 14: 29 pins, worst 65.0 ps). The driver of each tree net
+# with a pin over the aim is made one size stronger, the same function and Vt, and the tree timed again,
+# until no pin is over the aim or the driver is the strongest. The aim leaves 5 ps for the change on nets
+# routed again and for the difference between this timer and our clock tree check (clock tree attempt 4 in
+# runs/clock_tree.rst).
+set ::clock_slew_repair [expr {![info exists ::env(ECO_CLOCK_SLEW)] || $::env(ECO_CLOCK_SLEW)}]
+set ::clock_slew_aim 45.0
+# With the stronger tree, hold repair at its default setup margin of 0 took a fill input from +30.5 ps of
+# setup to -1.4 ps; with the option it keeps 5 ps of setup, about the largest difference to sign-off on
+# paths other than the clock gate enable (see the setup repair below).
+set ::hold_setup_margin [expr {$::clock_slew_repair ? {-setup_margin 5} : {}}]
+set ::clock_ladders {
+    {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    {BUFx4 BUFx5}
+    {BUFx12 BUFx16f}
+    {CKINVDCx5p33 CKINVDCx6p67 CKINVDCx8 CKINVDCx9p33 CKINVDCx10 CKINVDCx11 CKINVDCx12 CKINVDCx14 CKINVDCx16 CKINVDCx20}
+    {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+
+# The next stronger master of a tree cell, or an empty string
+proc stronger_master {name} {
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} $name -> base flavour]} {
+        return ""
+    }
+    foreach ladder $::clock_ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            set master [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]$flavour]
+            if {$master ne "NULL"} {
+                return $master
+            }
+        }
+    }
+    return ""
+}
+
+# Nets of the clock trees that drive other tree cells or registers, from the clock ports through buffers,
+# inverters and clock gates
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+        }
+    }
+    set seen {}
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc worst_pin_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc repair_clock_slew {round} {
+    set nets [clock_tree_nets]
+    set resized {}
+    for {set step 1} {$step <= 6} {incr step} {
+        set over 0
+        set worst 0.0
+        foreach net $nets {
+            set slew [worst_pin_slew $net]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $::clock_slew_aim} continue
+            incr over
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$step == 6} {
+                set by [expr {$driver eq "" ? "a port" : "[$driver getName] ([[$driver getMaster] getName])"}]
+                puts [format "ECO clock slew: %s still at %.1f ps, driven by %s" [$net getName] $slew $by]
+            }
+            # Clock gates keep the size that the RTL gives them, and the macros' clock feeders stay as placed.
+            if {$driver eq "" || [$driver isDoNotTouch] || [regexp {^ICG} [[$driver getMaster] getName]]} continue
+            set master [stronger_master [[$driver getMaster] getName]]
+            if {$master eq ""} continue
+            $driver swapMaster $master
+            dict set resized [$driver getName] [$master getName]
+        }
+        puts [format "ECO clock slew: round %d step %d, %d tree nets over %.0f ps, worst %.1f ps" \
+            $round $step $over $::clock_slew_aim $worst]
+        if {!$over} break
+    }
+    # A net still over the aim whose loads see 10 ps more slew than its driver's output loses its slew on
+    # the wire: a long upper net to a far load (83 um on M7 to two tree inverters on run 14). A buffer
+    # halfway to the loads over the aim drives them, on the net's layers and rule.
+    set added 0
+    foreach net $nets {
+        set far {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] && [get_property $pin slew_max] > $::clock_slew_aim} {
+                lappend far $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $far]} continue
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch] || [regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set driver_pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+        set driver_slew [get_property $driver_pin slew_max]
+        set far_slew 0.0
+        foreach iterm $far {
+            set far_slew [expr {max($far_slew, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+        }
+        if {$far_slew - $driver_slew < 10.0} continue
+        lassign [$driver getAvgXY] -> x0 y0
+        set xs 0.0
+        set ys 0.0
+        set names {}
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] -> x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set micron [[ord::get_db_block] getDbUnitsPerMicron]
+        set x [expr {($x0 + $xs / [llength $far]) / 2.0 / $micron}]
+        set y [expr {($y0 + $ys / [llength $far]) / 2.0 / $micron}]
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $names] \
+            -location [list $x $y] -buffer_name clkslew -net_name clkslew_net]
+        set new_net [[$buffer findITerm Y] getNet]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $new_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        $new_net setSigType CLOCK
+        {*}$::env(NET_LAYERS_COMMAND) M6-M7 [get_nets [$new_net getName]]
+        puts [format "ECO clock slew: %s buffered at (%.1f, %.1f) for %d loads over the aim" [$net getName] $x $y [llength $far]]
+        incr added
+    }
+    puts "ECO clock slew: $added buffers added on long tree wires in round $round"
+
+    # The port budgets count from the mean register arrival, which the changed tree moves, so the
+    # constraints are read again, as after the tree was built (flow/clock_repair.tcl). Without this the
+    # ECO kept the reference of the tree as built and read 6.1 ps more setup than our aged timing check on
+    # a scan input path (clock tree attempt 4c).
+    if {[dict size $resized] || $added} {
+        set ::clock_tree_built 1
+        source $::env(BLOCK_SDC)
+        set_propagated_clock [all_clocks]
+    }
+    dict for {name master} $resized {
+        puts "ECO clock slew: $name now $master"
+    }
+    puts "ECO clock slew: [dict size $resized] tree cells made stronger in round $round"
+}
+
 # One round: repair on the extraction, route the touched nets again and extract once more
 proc eco_round {round} {
     set block [ord::get_db_block]
@@ -120,6 +302,9 @@ proc eco_round {round} {
         dict set before [$net getName] [pin_places $net]
     }
     global_route -start_incremental
+    if {$::clock_slew_repair} {
+        repair_clock_slew $round
+    }
 
     # Slew and load on extracted wires
     # test_mode is freed so that repair sees its net, which the timer gives no transition while case
@@ -141,7 +326,7 @@ proc eco_round {round} {
     # (u_writeback/port_data, u_reproject/rd_addr), where input delays count from the mean clock arrival,
     # which sign-off takes at each corner alone. At 3 ps sign-off missed hold by 2.5 ps.
     unset_dont_use [get_lib_cells $::hold_delay_cells]
-    repair_timing -hold -hold_margin 7 {*}$::env(ECO_HOLD_OPTIONS) -verbose
+    repair_timing -hold -hold_margin 7 {*}$::hold_setup_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
     set_dont_use [get_lib_cells $::hold_delay_cells]
     detailed_placement
     check_placement

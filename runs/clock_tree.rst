@@ -161,6 +161,59 @@ room near them, and the builder's tree came out with 91 to 95 ps of skew, 149 to
 register and 164 to 183 ps between registers with the derates (``CTS-0928``). Global routing of one of
 the two then overflowed on 173,000 gcell edges, and both runs were stopped.
 
+Tree attempt 4: stronger tree cells on the routed layout
+--------------------------------------------------------
+
+Run 14's misses are of the two kinds found on run 13: small drivers on long upper nets, and wires whose
+own resistance sets the slew. This attempt leaves the tree builder as it is and repairs the routed tree
+on extracted wires, as part of the ECO (``flow/eco.tcl``). In each ECO round, before slew and timing
+repair, the driver of every tree net with a pin over 45 ps at SS is made one size stronger (same function
+and Vt, up to BUFx24, INVx13 and CKINVDCx20), and the tree is timed again, up to six steps. A net still
+over whose far loads see 10 ps more slew than its driver's output gets a BUFx12f halfway to them, on M6
+and M7 with the net's rule. Clock gates and the macros' clock feeders are left alone.
+
+It was built five times on run 14's routed layout (the databases up to routing carry run 14's hashes),
+each step adding to the one before:
+
+* 4a: stronger cells only.
+* 4b: with the halfway buffer, added only where the driver's own output was 10 ps under the aim.
+* 4c: hold repair in the ECO keeps 5 ps of setup (its setup margin was 0).
+* 4d: the constraints are read again after the tree changes, so that the port budgets follow the new
+  mean register arrival, as they do after the tree is built.
+* 4e: the halfway buffer wherever the wire costs 10 ps of slew. This is the flow's ECO since run 15.
+
+==============================================  ==============  ==============  ==============  ==============  ==============
+figure                                          run 14          4a              4c              4d              4e (run 15)
+==============================================  ==============  ==============  ==============  ==============  ==============
+tree cells made stronger / buffers added        0 / 0           57 / 0          58 / 5          57 / 5          57 / 6
+clock pins over 50 ps, SS / FF / TT             29 / 2 / 2      3 / 2 / 2       2 / 2 / 2       2 / 2 / 2       0 / 0 / 0
+worst clock pin at SS                           65.0 ps         63.4 ps         63.5 ps         63.5 ps         48.3 ps
+upper nets off M6 and M7                        0 of 967        0 of 967        0 of 972        0 of 972        0 of 973
+ECO end, the flow's timer: setup SS / hold FF   +0.4 / +3.7     -1.5 / +2.4     +4.8 / +2.0     +2.8 / +6.6     +2.3 / +7.0
+our aged timing: setup SS / hold FF             +0.3 / +1.5     -1.9 / +1.5     -1.3 / +1.4     +10.6 / +1.4    +11.2 / +1.4
+==============================================  ==============  ==============  ==============  ==============  ==============
+
+Slacks are in ps. Run 4b ended the ECO at -1.4 ps of setup and +2.4 ps of hold; its clock-tree check was
+stopped unfinished.
+
+What it showed:
+
+* Stronger drivers meet the limit wherever the driver was the cause. After 4a to 4d two pins were left,
+  the loads of ``clknet_2_0_0_u_window__11624_``: an INVx13 whose own output is at 33.2 ps drives two
+  tree inverters 83 um north on M7, and they see 63 ps. The flow's timer read the driver's output over
+  35 ps, so 4b to 4d did not buffer that net; 4e does.
+* The setup lost in 4a and 4c was on ports. In 4a the capture tree of the fill's beat registers became
+  faster, and the ECO's hold repair, with a setup margin of 0, put a 108.7 ps delay cell on
+  ``fill_data[48]``, which took its path from +30.5 ps of setup to -1.4 ps. In 4c the flow's timer read
+  +4.8 ps but our aged check -1.3 ps, from ``scan_in`` into ``u_crossbar/carry_select[175]``: the ECO
+  kept the port budgets of the tree as built, while our check and sign-off count them from the mean
+  arrival of the tree as it stands. Reading the constraints again (4d) gave the ECO the same view, and
+  setup at SS went to +10.6 ps in our check, the worst end moving to a scan input of
+  ``u_writeback/transport_data``.
+* Hold at FF stays at +1.4 ps in our check, on the same scan input of the window as in run 14.
+* Of these checks only the clock-tree check and aged timing were run on the attempts. Run 15, the layout
+  of 4e, went through the whole sign-off (runs/signoff_release.rst).
+
 What the flow keeps
 -------------------
 
