@@ -436,6 +436,20 @@ spends more levels on slew costs setup there first (run record Clock tree slew
 and latency). With the grade's derates the timer puts the registers about
 96 ps apart, which is what the hold buffers pay for.
 
+The builder sizes the tree on estimated M5 wires, and the routed upper nets on
+M6 and M7 carry more, so on run 14 29 tree pins ended over the 50 ps limit at
+SS. The tree is therefore finished on the routed layout, in each round of the
+ECO (``flow/eco.tcl``). The driver of every tree net with a pin over 45 ps at
+SS is made one size stronger until the net is under, and a long upper wire
+whose far loads see 10 ps more slew than its driver gets a buffer halfway,
+routed on M6 and M7 with the tree's rule. The 5 ps under the limit cover the
+nets routed again and the difference between the layout tool's timer and our
+clock-tree check. Because a faster branch moves the mean register arrival, the
+constraints are read again after each change, so that the port budgets follow
+the tree as it stands, and hold repair in the ECO keeps 5 ps of setup. On run
+15 this made 57 tree cells stronger and added 6 buffers, and the worst tree pin
+is 48.3 ps at SS (run record Clock tree slew and latency).
+
 RTL freeze
 ----------
 

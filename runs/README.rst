@@ -24,6 +24,7 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 12     ECO, routed and filled  +6.0 ps    0         +3.1 ps    3           0     133,500    51,929 um2 70%  5f6278b90adc
 13     ECO, routed and filled  +5.1 ps    0         +3.3 ps    8           0     133,112    52,068 um2 70%  5f6278b90adc
 14     ECO, routed and filled  +0.4 ps    0         +3.7 ps    12          0     134,236    52,054 um2 70%  5f6278b90adc
+15     ECO, routed and filled  +2.3 ps    0         +7.0 ps    12          0     134,458    52,074 um2 70%  5f6278b90adc
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -39,12 +40,15 @@ wire parasitics (``STA-9772``). The figures of these runs are not comparable and
 
 (e) The build folder's snapshot was taken again before run 7 and replaced that of run 6.
 
-Run 14 is the release layout of commit 42e3902, built from an empty build folder by ``make signoff``.
-Its setup and hold are the routed ECO's own reading on the kit's extraction, the same rules and
-corners as ``make route-checks``, which was not run on it separately. The whole sign-off of run 14 is in
-``signoff_release.rst``.
+Run 14 is the layout of release 1.0 (commit 42e3902), built from an empty build folder by ``make
+signoff``. Run 15 is run 14 with the clock-tree slew repair in the routed ECO (commit 4b800dc), and the
+layout of release 1.1. The setup and hold of both are the routed ECO's own reading on the kit's
+extraction, the same rules and corners as ``make route-checks``, which was not run on them separately.
+Their global route is the same, and run 15's ECO read 36 tracks over on 24 edges in its first incremental
+route, at the bank seams of channels A and B, before the router finished with no fault. The whole
+sign-off of both is in ``signoff_release.rst``.
 
-Runs 3 to 14 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
+Runs 3 to 15 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
 
 Records
@@ -56,10 +60,11 @@ Records
   clock groups.
 * ``model.rst``: the protocol models.
 * ``electrical.rst``: run 13, the slew of the test_mode net and of the clock tree at SS.
-* ``congestion.rst``: where global routing overflows on run 14, and the seam attempt.
-* ``clock_tree.rst``: the clock tree's slew and latency, three tree attempts and what the flow keeps.
+* ``congestion.rst``: where global routing overflows on run 14, and three attempts on it.
+* ``clock_tree.rst``: the clock tree's slew and latency, four tree attempts and what the flow keeps.
 * ``power_grid.rst``: the power grid's via stacks, the DRC they broke and the IR drop.
 * ``slew.rst``: data slew at sign-off against the flow, the scan enable trees, slew repair after routing and the ECO margins.
 * ``buffering.rst``: register copies for the wide selects, and the buffering they removed.
-* ``views.rst``: the hand-off views of run 13's layout and their read-back.
+* ``views.rst``: the hand-off views of runs 13 to 15 and their read-back.
 * ``signoff_run12.rst``: the whole sign-off run on run 12, what it failed and what followed.
+* ``signoff_release.rst``: the whole sign-off runs of runs 14 and 15, and the clean builds that made them.

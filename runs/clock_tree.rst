@@ -220,4 +220,5 @@ What the flow keeps
 Tree attempt 1 met the slew limit, but with 55 ps more latency it cost setup, which the integrated
 layout (new power grid, scan enable trees and slew repair after routing) could not spare: with its
 settings the ECO ended at -24.1 ps there, against -20.6 ps with run 13's settings. The flow therefore keeps
-run 13's tree settings, and the slew and layer misses stay open with the figures of the final layout.
+run 13's tree settings for the builder. Since run 15 the routed ECO finishes the tree as in attempt 4e,
+which meets the slew and layer rules at every corner without the latency that attempt 1 spent.

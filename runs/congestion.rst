@@ -69,6 +69,9 @@ attempt 2, 100 router passes               6               channel B seam of ban
 attempt 3, routability aim 0.9             80              not read
 =========================================  ==============  ==============================
 
-What stays open. Overflow stays in ``signoff/pending`` with run 14's 12 tracks, since the release layout
-keeps run 14's settings. The congestion maps of attempts 1 and 3 were not read. No attempt moved the
+What stays open. Overflow stays in ``signoff/pending`` with run 14's 12 tracks, since the release
+layouts keep run 14's settings up to global route. Run 15, whose ECO finishes the clock tree, has the same
+global route, and the first incremental route of its ECO read 36 tracks over on 24 edges before the
+router finished with no fault: 13 in one column of channel B at x 186 to 187 um (y 79 to 85 um, the seam
+of bank 3 again), 6 more in channel B and 5 in channel A at x 77 to 83 um. The congestion maps of attempts 1 and 3 were not read. No attempt moved the
 window's buffer trees, which is where the overflow comes from.

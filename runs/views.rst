@@ -1,14 +1,61 @@
-Hand-off views of runs 13 and 14
-================================
+Hand-off views of runs 13 to 15
+===============================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 14 first and keeps those of run 13 below them.
+gives the views of run 15 first, then those of runs 14 and 13.
 
-Run 14 is the release layout, built by the scripts of commit 42e3902 from the same RTL as run 13. It holds
-134,236 cells, and its M8 supply straps are 1.2 um wide at a 4.8 um pitch for each rail. Run 13 is the
-layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own views had been
-written by the flow's abstract step, which overwrote the flow's final SDC, and were never read back.
+Run 15 is the layout of release 1.1, run 14 with the clock-tree slew repair in the routed ECO (commit
+4b800dc). It holds 134,458 cells and 6 more clock buffers than run 14. Run 14 is the layout of release
+1.0, built by the scripts of commit 42e3902 from the same RTL as run 13, with 134,236 cells and M8
+supply straps 1.2 um wide at a 4.8 um pitch for each rail. Run 13 is the layout that run 13's scripts
+build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own views had been written by the flow's abstract
+step, which overwrote the flow's final SDC, and were never read back.
+
+Run 15 read-back
+----------------
+
+``make views THREADS=4`` wrote run 15's views in 37 s and ``make views-check THREADS=4`` read them back
+in 4.9 minutes, on a build of commit 4b800dc from a clean clone. Every check passed.
+
+==========================  ==============================================  ==================================
+view                        read by, against                                result on run 15
+==========================  ==============================================  ==================================
+LEF pins and outline        our script with KLayout, against the DEF and    1,563 signal pins equal in name,
+                            the GDS (``views_pins.py``)                     direction, layer and shape, in an
+                                                                            outline of 336.690 x 225.180 um.
+                                                                            Supply straps equal, 46 of VDD and
+                                                                            47 of VSS on M8 and 28 of each on
+                                                                            M9. OBS on M1 to M7
+netlists                    each other, instance by instance                134,478 instances alike, and
+                            (``views_netlists.py``)                         150,137 taps, fill and decap cells
+                                                                            in the physical one only
+netlist                     equivalence check against the RTL               EQUIVALENT
+timing model, SS and FF     open timer, the model in a wrapper against      60 ports pass at each corner,
+                            the block's netlist and SPEF                    largest difference 13.48 ps at SS
+                                                                            and 6.66 ps at FF
+constraints, both modes     open timer on the netlist view and SPEF at SS   every name found. Func read
+                            (``views_sdc_check.tcl``)                       +2.6 ps setup and +7.3 ps hold,
+                                                                            shift +5,455.7 ps and +25.7 ps
+pin order                   ``pin_order.py`` on the LEF view                1,563 pins, west 950, east 412,
+                                                                            south 201
+==========================  ==============================================  ==================================
+
+The model's differences from the block are those of run 14 to within 0.01 ps at every interface, so the
+faults listed for run 14 below stand as they are. The stronger clock tree changed the port arcs little:
+the fill inputs' latest arrival at SS moved from 798.3 to 811.6 ps and their hold from 258.3 to 259.2
+ps, the result outputs' least clock-to-output from 399.0 to 408.0 ps at SS and from 234.4 to 238.3 ps at
+FF, and no other figure by more than 3.6 ps (doc/integration.rst has the table). The latest register arrival of ``gpu_clk`` rose
+from 387.8 to 432.9 ps at SS and from 244.9 to 275.4 ps at FF, at ``u_window/capture_ctx[10]``, behind
+the halfway buffer that the ECO put on an 83 um upper net. The mean register arrival moved by 0.4 ps.
+
+The layout tool's sessions that wrote the views read setup +6.4 ps and hold +1.0 ps at SS and setup
++150.2 ps and hold +1.1 ps at FF, with the view constraints (no port driving cells) on their own
+extraction. Hold at SS is worst at ``u_writeback/port_data[125]``, a port register, 3.7 ps lower than on
+run 14. Sign-off reads hold at SS +9.6 ps on run 15 with the functional constraints
+(runs/signoff_release.rst).
+
+The bad inputs of run 13 were not tried again on run 15.
 
 Run 14 read-back
 ----------------
