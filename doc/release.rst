@@ -1,5 +1,114 @@
-TRU release 1.0
-===============
+TRU releases
+============
+
+Release 1.1
+-----------
+
+Release 1.1 of TRU is commit d572c90. It holds the RTL at ``LANES = 4`` as
+frozen at commit 1905396, its testbench and protocol models, the constraints of
+the functional and shift modes, the synthesis, floorplan, power grid, scan,
+placement, clock tree, routing and ECO scripts, the sign-off configuration with
+the figures of its own layout, and the documents. The layout it builds is run 15
+(runs/README.rst), and ``make views`` writes the hand-off views from it
+(doc/integration.rst).
+
+Against 1.0 it changes one thing in the layout: the routed ECO finishes the
+clock tree (the specification's clock tree section). In each round it makes the
+driver of any tree net with a pin over 45 ps at SS one size stronger, puts a
+buffer halfway along an upper wire whose far loads see 10 ps more slew than its
+driver, reads the constraints again so that the port budgets follow the changed
+tree, and keeps 5 ps of setup in hold repair. On run 15 it made 57 tree cells
+stronger and added 6 buffers. The RTL, the netlist and the layout up to routing
+are those of 1.0.
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on a build of commit 4b800dc
+whose final DEF equals that of a clean clone, and wrote ``runs/signoff.csv``,
+which commit d572c90 holds as the command wrote it. ``make signoff`` then ran
+once from a clean checkout of commit d572c90 with an empty build folder. It
+built run 15 from synthesis to GDS, ran the whole sign-off and then our own
+checks. The sign-off command's summary::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.005092 hold_slack_ns=0.002262 power_mw=175.31 synth_cells=84367
+          die_area_um2=75816 die_aspect=1.4952 tile_throughput=512
+
+The worst setup path at SS runs from ``quad_valid`` into the enable of the clock
+gate ``u_reproject/u_counter_gate`` (+5.1 ps), and the worst hold path at FF
+from ``u_window/g_capture[13].word[61]`` to ``u_window/footprint[829]`` (+2.3 ps).
+runs/signoff_release.rst gives every check's line.
+
+Our own checks on 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran our checks on run 15 after the sign-off command, and all
+five pass.
+
+====================================  =======  ============================================================
+check                                 result   figures
+====================================  =======  ============================================================
+clock tree slew and layers            PASS     worst tree pin 48.3 ps at SS, 43.2 ps at FF, 44.3 ps at TT;
+                                               all 973 upper clock nets on M6 and M7
+aged timing, both modes, SS and FF    PASS     functional setup +11.2 ps at SS, hold +1.4 ps at FF
+Vt mix                                PASS     SLVT 14.4% of 134,458 cells, utilization 69.8%
+scan shift, every chain               PASS     60 chains, longest 479 flops
+reset simulation, RTL and netlist     PASS     4,558 samples of the port handshakes, none unknown
+====================================  =======  ============================================================
+
+The hand-off views of run 15 were written and read back (runs/views.rst). Pins
+agree in the LEF, DEF and GDS, the netlist view is proved equal to the RTL, and
+the timing models lie within 13.5 ps of the block at 60 ports, always on the
+pessimistic side.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+====================================  ==============================  ======================================
+target                                limit                           run 15
+====================================  ==============================  ======================================
+clock, SS, 15-year aging              1.35 GHz (740.7 ps)             setup +5.1 ps, hold +9.6 ps
+hold at FF                            slack at least 0                +2.3 ps
+throughput and latency                512 cycles a tile, 16 cycles    128 x 4 lanes, 15 cycles
+data slew                             100 ps                          91.4 ps worst, at SS
+clock slew at the registers           50 ps                           32.1 ps at TT
+clock slew at every tree pin          50 ps                           48.3 ps worst, at SS
+port register skew, gpu_clk           37.0 ps                         17.1 ps at SS
+static IR drop                        3% per rail                     VDD 1.79%, VSS 1.87%
+power, workload at TT                                                 175.3 mW
+DRC, routing, LVS                     no fault                        none in the judged rules
+outline                               75,816 um2, aspect 1.45-1.55    336.69 x 225.18 um, 1.495
+cells                                 about 80,000 instances          84,387 synthesized, 134,458 placed
+SLVT share                            at most 25%                     14.4%
+scan                                  chains of at most 500 flops     60 chains, longest 479
+coverage                              90% lines and branches          100%, 97.1%
+mutants                               85% all, 70% control            30 of 30, 20 of 20
+====================================  ==============================  ======================================
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and what was tried.
+
+* The plan's placed M6/M7 clock trunk missed in three attempts, and the tree
+  builder's tree is used (the specification's clock tree section).
+* The designed buffer trees on scan_en and test_mode deepened the clock tree
+  with the new power grid and are not in the flow. Both nets are left to
+  repair, and test_mode is repaired again after routing.
+* The register copies for the wide selects are not in the RTL, for the same
+  reason, so layout still adds about 50,000 cells to synthesis.
+* Global routing ends 12 tracks over at one channel seam, and the first
+  incremental route of the ECO 36 tracks on 24 edges; the router finishes
+  with no fault. Three attempts on it did not reach zero (runs/congestion.rst).
+* The timing model is up to 13.5 ps pessimistic for hold at some ports, for
+  reasons not found.
+
+The sign-off command found five of its checks not applicable to this block and
+ran none of them: frozen, antenna, rebuilt, levels and faults.
+
+Release 1.0
+-----------
 
 Release 1.0 of TRU is commit 42e3902. It holds the RTL at ``LANES = 4`` as
 frozen at commit 1905396, its testbench and protocol models, the constraints of
@@ -8,8 +117,8 @@ placement, clock tree, routing and ECO scripts, the sign-off configuration, and
 the documents. The layout it builds is run 14 (runs/README.rst), and
 ``make views`` writes the hand-off views from it (doc/integration.rst).
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once from a clean checkout of commit 42e3902 with an empty
 build folder. It built run 14 from synthesis to GDS, ran the whole sign-off and
@@ -30,18 +139,18 @@ on the same build with ``--record``, which wrote the layout's figures into
     SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The figures file is committed after commit 42e3902, as the command wrote it.
-A clean ``make signoff`` with the committed file has not been run whole again.
-The checks that give the recorded figures, run once more on the same build
-with the committed file, passed, and so did the record check::
+``make signoff`` then ran from a clean checkout of commit d94a9c7, which holds
+the same scripts and the committed figures, with an empty build folder. It
+built run 14 again and ended::
 
-    PASS  record       19 of 19 items passed
-    SIGNOFF PARTIAL tru (not signed off): 11 passed; not run: lock, design, coverage, mutants, ...
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The slack margins are thin: +0.17 ps of setup at SS and +2.74 ps of hold at FF.
 The routed ECO's own reading on the kit's extraction was +0.4 ps and +3.7 ps.
 
-Our own checks
---------------
+Our own checks on 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran our checks on run 14 after the sign-off command. Four
 pass and one fails.
@@ -62,8 +171,8 @@ agree in the LEF, DEF and GDS, the netlist view is proved equal to the RTL, and
 the timing models lie within 13.5 ps of the block at 60 ports, always on the
 pessimistic side.
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 ====================================  ==============================  ======================================
 target                                limit                           run 14
@@ -85,8 +194,8 @@ coverage                              90% lines and branches          100%, 97.1
 mutants                               85% all, 70% control            30 of 30, 20 of 20
 ====================================  ==============================  ======================================
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure and what was tried.
 

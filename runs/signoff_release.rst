@@ -1,5 +1,86 @@
-Whole sign-off of run 14
-========================
+Whole sign-off of runs 15 and 14
+================================
+
+Run 15 (release 1.1)
+--------------------
+
+Run 15 is run 14 with the clock tree finished in the routed ECO (commit 4b800dc). A build of that commit
+in a work folder, whose final DEF is byte for byte that of a build from a clean clone of the same commit,
+went through the whole sign-off at ``-j 6`` with ``--record`` in 42 minutes. It wrote
+``runs/signoff.csv``, which commit d572c90 holds as the command wrote it, and ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean clone of commit d572c90, which holds those figures, with an empty
+build folder, in 75 minutes, and ended without an error. It built run 15 again (the same final DEF) and
+ran the whole sign-off at ``-j 4``, whose record check compared the figures with the committed file::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       20 of 20 items passed
+    figures: bench_lanes=4 bench_latency_cycles=15 bench_tile_cycles=128 synth_cells=84367
+      die_area_um2=75816 core_area_um2=74607 cell_area_um2=21266 wire_length_um=1.4788e+06
+      power_mw=175.31 period_ns=0.7407 setup_slack_ns=0.005092 hold_slack_ns=0.002262
+      timed_endpoints=1.2412e+05 exceptions=18 excepted_endpoints=871 max_delays_ns=27.703
+      tile_throughput=512 die_aspect=1.4952
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks then passed on the same build::
+
+    CLOCK TREE CHECK PASS     worst tree pin 48.3 ps at SS, 43.2 ps at FF, 44.3 ps at TT, 973 upper nets
+                              on M6 and M7
+    AGED TIMING PASS          setup +11.2 ps at SS, hold +1.4 ps at FF
+    VT MIX PASS               SLVT 14.4% of 134,458 logic cells
+    SCAN SHIFT PASS           60 chains, longest 479 flops
+    RESET CHECK PASS          RTL and netlist, 4,558 samples each, none unknown
+
+Main figures, with run 14's in brackets:
+
+=====================================  ================================================================
+item                                   figure on run 15 (run 14)
+=====================================  ================================================================
+setup, func, SS                        +5.09 ps, ``quad_valid`` to the enable of
+                                       ``u_reproject/u_counter_gate`` (+0.17 ps)
+hold, func, FF                         +2.26 ps, ``u_window/g_capture[13].word[61]`` to
+                                       ``u_window/footprint[829]`` (+2.74 ps)
+setup at TT and FF                     +95.7 ps and +137.8 ps (+96.9 and +138.9 ps)
+shift mode at SS                       setup +5.31 ns, hold +9.6 ps
+data slew, worst pin                   91.4 ps at SS (limit 100), no pin over at any corner (91.4 ps)
+clock slew at the registers            32.1 ps at TT (33.7 ps)
+port skew, gpu_clk                     17.1 ps at SS (16.6 ps), limit 37.0 ps
+power, workload at TT                  175.3 mW (175.2 mW)
+static IR                              VDD 1.79% (12.5 mV), VSS 1.87% (13.1 mV), as on run 14
+DRC, routing and LVS                   0 markers in the judged rules, 0 violations, 0 shorts, 0 opens
+=====================================  ================================================================
+
+Run 14 (release 1.0)
+--------------------
 
 ``make signoff`` ran from a clean checkout of commit 42e3902 with an empty build folder: synthesis, the
 layout at full size to GDS (run 14), the whole sign-off at ``-j 4`` in 51 minutes, then our own checks.
@@ -38,8 +119,8 @@ The sign-off verdict was SIGNOFF FAIL, on the record check alone, with 28 checks
     SIGNOFF FAIL tru (not signed off): 28 passed; failed: record; not applicable: frozen, antenna,
           rebuilt, levels, faults
 
-Main figures
-------------
+Main figures of run 14
+~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ================================================================
 item                                   figure
@@ -61,13 +142,13 @@ die                                    336.69 x 225.18 um (75,816 um2), aspect 1
 =====================================  ================================================================
 
 The record
-----------
+~~~~~~~~~~
 
 The record check compares the run's main figures with ``runs/signoff.csv``, which held only the bench
 figures. The sign-off command writes the others with ``--record``, which this run did not use.
 
 Whole run with ``--record``
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command then ran whole once more on the same build of run 14, at ``-j 5`` with
 ``--record``, into its own folder. It wrote the layout's figures into ``runs/signoff.csv``, which is
@@ -79,7 +160,7 @@ Every check gave the same figures as the first run (setup +0.165 ps at SS, hold 
 175.17 mW, 0 data pins over the slew limit, 1.79% and 1.87% of IR drop).
 
 Check of the committed figures
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the committed ``runs/signoff.csv``, the checks that give its figures (bench, size, placement,
 goals, constrained, exceptions, sdc, slack, power, routing) and the record check were run once more on
@@ -91,7 +172,7 @@ the same build at ``-j 6``. All eleven passed in 36 minutes::
           parasitics, clocks, electrical, rebuilt, levels, faults
 
 Clean ``make signoff`` with the committed figures
--------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` then ran from a clean clone of commit d94a9c7, which holds the committed
 ``runs/signoff.csv`` and the same flow scripts as 42e3902, with an empty build folder, in 72 minutes.

@@ -16,7 +16,10 @@ Run 15 read-back
 ----------------
 
 ``make views THREADS=4`` wrote run 15's views in 37 s and ``make views-check THREADS=4`` read them back
-in 4.9 minutes, on a build of commit 4b800dc from a clean clone. Every check passed.
+in 4.9 minutes, on a build of commit 4b800dc from a clean clone. Every check passed. Both were run again
+on the build that ``make signoff`` made from a clean clone of commit d572c90, with the same results.
+Every view file of the two builds is the same but the GDS, whose library record and 294 structure records
+differ in their dates alone.
 
 ==========================  ==============================================  ==================================
 view                        read by, against                                result on run 15

@@ -9,9 +9,10 @@ tells the dispatcher which pixels to reshade and at which coarse rate for each
 merging the reused colors with the shaded colors that come back. It takes one
 quad per cycle with a fixed latency of 15 cycles. It is one flat ASAP7 block
 that meets setup and hold at 1.35 GHz at SS with a 15-year aging grade.
-Release 1.0 is commit 42e3902 (see below and doc/release.rst).
+Release 1.1 is commit d572c90 and release 1.0 commit 42e3902 (see below and
+doc/release.rst).
 
-![Floorplan of run 14: the units' cells in colour (front end and register port green, fill buffer yellow, window cyan, crossbar magenta, filters red, tests and rate select dark green, writeback purple), macro outlines, and the upper clock nets in blue](doc/layout.png)
+![Floorplan of run 15: the units' cells in colour (front end and register port green, fill buffer yellow, window cyan, crossbar magenta, filters red, tests and rate select dark green, writeback purple), macro outlines, and the upper clock nets in blue](doc/layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, and the chip's view of the block is in
@@ -19,63 +20,58 @@ doc/integration.rst.
 
 ## Targets and results
 
-Figures are from run 14, the release 1.0 layout that `make signoff` built
-from a clean checkout of commit 42e3902, read by the sign-off command's whole
+Figures are from run 15, the release 1.1 layout that `make signoff` built
+from a clean checkout of commit d572c90, read by the sign-off command's whole
 run on it unless the last column names our own script or the bench. runs/signoff_release.rst has the
 sign-off record, runs/README.rst every run, and doc/release.rst the release.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| gpu_clk setup, SS, aged, both modes | 740.7 ps, slack at least 0 | +0.17 ps at SS (TT +96.9 ps, FF +138.9 ps) | sign-off slack |
-| hold at SS and FF, both modes | slack at least 0 | +2.74 ps at FF, +9.6 ps at SS | sign-off slack |
-| our aged timing at SS and FF | slack at least 0 | setup +0.3 ps at SS, hold +1.5 ps at FF | scripts/aged_timing.tcl |
+| gpu_clk setup, SS, aged, both modes | 740.7 ps, slack at least 0 | +5.1 ps at SS (TT +95.7 ps, FF +137.8 ps) | sign-off slack |
+| hold at SS and FF, both modes | slack at least 0 | +2.3 ps at FF, +9.6 ps at SS | sign-off slack |
+| our aged timing at SS and FF | slack at least 0 | setup +11.2 ps at SS, hold +1.4 ps at FF | scripts/aged_timing.tcl |
 | throughput | tile_cycles x lanes at most 512 | 128 x 4 = 512 | bench workload |
 | latency, quad to result | at most 16 cycles, fixed | 15 for every quad | bench workload |
 | data slew | 100 ps | no pin over at any corner, worst 91.4 ps at SS | sign-off electrical |
-| clock slew at the registers | 50 ps | 33.7 ps at TT | sign-off clocks |
-| clock slew at every tree pin | 50 ps at every corner | 29 pins over 50 ps at SS (worst 65.0 ps), 2 at FF and TT | scripts/clock_tree_check.tcl |
-| clock nets above the leaves on M6 and M7 | all | all 967 | scripts/clock_tree_check.tcl |
-| static IR drop per rail | 3% | VDD 1.79%, VSS 1.87% (13.1 mV) at 175.2 mW | sign-off ir |
+| clock slew at the registers | 50 ps | 32.1 ps at TT | sign-off clocks |
+| clock slew at every tree pin | 50 ps at every corner | none over, worst 48.3 ps at SS | scripts/clock_tree_check.tcl |
+| clock nets above the leaves on M6 and M7 | all | all 973 | scripts/clock_tree_check.tcl |
+| port register skew, gpu_clk | 37.0 ps | 17.1 ps at SS | sign-off clocks |
+| static IR drop per rail | 3% | VDD 1.79%, VSS 1.87% (13.1 mV) at 175.3 mW | sign-off ir |
 | DRC, routing, LVS | no fault | 0 markers in the judged rules, 0 router faults, LVS passes | sign-off drc, routing, lvs |
 | SLVT share of instances | at most 25% | 14.4% | scripts/vt_mix.tcl |
 | outline | 1.45 to 1.55, at most 75,816 um2 | 336.69 x 225.18 um, 1.495, 75,816 um2 | sign-off goals |
-| size | about 80,000 instances (the limits cap synthesis at 160,000) | 84,387 cells at synthesis, 134,236 after layout | synthesis, layout |
+| size | about 80,000 instances (the limits cap synthesis at 160,000) | 84,387 cells at synthesis, 134,458 after layout | synthesis, layout |
 | scan | chains of at most 500 flops | 60 chains, longest 479, shift passes | scripts/scan_shift_sim.py |
 | coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 97.1%, 30 of 30 and 20 of 20 | sign-off coverage, mutants |
 | equivalence of the routed netlist | proved | proved | sign-off equiv and rtl |
 
 ## What is closed and what is open
 
-Run 14 is signed off. `make signoff` from a clean checkout of commit d94a9c7
-(release 1.0's scripts with the committed runs/signoff.csv) with an empty build
-folder rebuilt run 14 and ended **SIGNOFF PASS tru: 29 passed** (five checks
-not applicable), the record check included (20 of 20 items). The target itself
-ends with an error, because our clock-tree check fails (below). The first clean
-build at 42e3902 had ended SIGNOFF FAIL on the record check alone, since
-runs/signoff.csv then held only the bench figures; a run with `--record` on
-that build wrote the layout's figures, which are committed
-(runs/signoff_release.rst).
+Run 15 is signed off, and every one of our own checks passes on it. `make
+signoff` from a clean checkout of commit d572c90 with an empty build folder
+built run 15 and ended **SIGNOFF PASS tru: 29 passed** (five checks not
+applicable), the record check against the committed runs/signoff.csv included,
+and then our checks passed: the clock tree's slew and layers, aged timing,
+Vt mix, scan shift and the reset simulation (runs/signoff_release.rst).
 
-The slack margins are thin, +0.17 ps of setup at SS and +2.74 ps of hold at
-FF. Our own checks on run 14 pass except the clock-tree check (below): aged
-timing (+0.3 ps setup, +1.5 ps hold), Vt mix, scan shift and the reset
-simulation.
+Run 15 is run 14 with the clock tree finished on the routed layout: the ECO
+makes weak tree drivers stronger, buffers long upper wires and reads the
+constraints again so that the port budgets follow the tree. That closed the
+clock-tree slew (29 pins over 50 ps on run 14, none on run 15) and raised
+setup at SS from +0.17 to +5.1 ps (runs/clock_tree.rst). Hold at FF went from
++2.74 to +2.3 ps, a thin margin.
 
-Closed on run 14's whole run: the bench in twelve runs, coverage, mutants,
+Closed on run 15's whole run: the bench in twelve runs, coverage, mutants,
 gate-level simulation of the synthesized and the routed netlist, equivalence,
 structure, size, placement, macros, grid, crossings, routing with no router
 fault, DRC in the judged rules, LVS, parasitics, corners, clocks, the
 constraints checks, power, IR drop, data slew and load, the goals (512 for
 throughput, 15 cycles of latency, the frozen outline) and setup and hold slack
-in both modes at SS, TT and FF. The power grid's via rules, the IR margin and
-data slew, which run 12's sign-off had failed, pass since this work.
+in both modes at SS, TT and FF.
 
 Open (signoff/pending, each with its figure and what was tried):
 
-* Clock slew at every tree pin (our check): 29 pins over 50 ps at SS, worst
-  65.0 ps, and 2 at FF and TT. Sign-off's own clock slew at the registers is
-  33.7 ps. A tree priced on the extracted wire met the limit but cost 55 ps of
-  latency and the setup that goes with it.
 * The plan's placed M6/M7 clock trunk missed in three attempts, and the tree
   builder's tree is used (the specification's clock tree section).
 * The designed buffer trees on scan_en and test_mode deepened the clock tree
