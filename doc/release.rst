@@ -227,5 +227,5 @@ From a clean checkout with the tools of tools/README.rst installed::
     make views       # the hand-off views into build/views
     make views-check # their read-back
 
-``make ci`` is the shorter test that CI runs (about 13 minutes), and
+``make ci`` is the shorter test that CI runs (about 14 minutes), and
 ``make lanes2`` runs the workload on a two-lane build.

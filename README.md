@@ -109,7 +109,7 @@ whole sign-off and our own checks. `make model` runs the two protocol models
 writes the hand-off views (GDS with its database and DEF, LEF, aged SS and FF
 timing models, netlists, parasitics, constraints and the pin order) into
 build/views, and `make views-check` reads each one back. `make lanes2` runs
-the workload on a two-lane build. CI takes about 13 minutes.
+the workload on a two-lane build. CI takes about 14 minutes (13.8 on a clean clone of release 1.1).
 
 The project needs the installed tools that tools/README.rst lists (synthesis,
 layout, simulation and equivalence), the OpenROAD flow scripts and ASAP7 kit in
