@@ -56,9 +56,9 @@ Cause read at the six edges of attempt 2. The congestion report names 170 nets a
 70 are slew and load repair buffers (``load_slew``), 58 setup repair buffers (``rebuffer``), 18 the read
 outputs of bank 3's four macros, 8 other cells of the window, 10 cells of the crossbar and 6 clock tree
 buffers. Of the 170 nets, 162 have every pin inside channel B (x 163 to 191 um), the other 8 span
-at most 55.6 um east to west, and 96 span 20 um or more north to south. The crowding is the window's own traffic in the channel
-and the buffer trees that repair grows on it, which is the buffering of class E
-(``signoff/pending``, row ``register_copies``), not traffic passing through.
+at most 55.6 um east to west, and 96 span 20 um or more north to south. The crowding is the window's
+own traffic in the channel and the buffer trees that repair grows on it, the buffering behind the wide
+selects (``signoff/pending``, row ``register_copies``), not traffic passing through.
 
 =========================================  ==============  ==============================
 layout, judged at global route             tracks over     where
