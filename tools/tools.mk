@@ -42,7 +42,7 @@ LAYOUT_WORK = $(abspath $(BUILD)/flow)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/tru/base
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/tru/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/tru/base
-LAYOUT_HOOKS = $(addprefix $(CURDIR)/flow/,pins.tcl macros.tcl pdn.tcl)
+LAYOUT_HOOKS = $(addprefix $(CURDIR)/flow/,pins.tcl macros.tcl pdn.tcl layers.tcl route_prepare.tcl)
 LAYOUT_SDC_FILES = constraints/tru_flow.sdc constraints/tru_func.sdc constraints/grade.tcl
 LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
