@@ -72,6 +72,11 @@ export ECO_HOLD_OPTIONS = -hold_missed_only
 export REPAIR_DESIGN_OPTIONS = -case_ports
 export NET_LAYERS_COMMAND = set_net_routing -layers
 
+# The layout tool times two inputs of a gate that carry one signal as switching together, which the open
+# timer never does. The views' sessions time them one by one, so that the timing model agrees with the block
+# as sign-off times it.
+export SEPARATE_INPUTS_COMMAND = set_joint_inputs 0
+
 # A DEF and a netlist of a stage's database, for the open tools, the equivalence check and the early
 # sign-off run: $(call layout_def,STAGE)
 layout_def = echo 'read_db $(LAYOUT_RESULTS)/$(1).odb; write_def $(LAYOUT_RESULTS)/$(1).def; \
