@@ -2,7 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
-foreach name {VIEW_DB VIEW_DIR VIEW_CORNER VIEW_SDC} {
+foreach name {VIEW_DB VIEW_DIR VIEW_CORNER VIEW_SDC SEPARATE_INPUTS_COMMAND} {
     if {![info exists ::env($name)]} {
         puts "FAIL: $name is not set"
         exit 2
@@ -38,6 +38,11 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model adds any source latency to the arcs, and the chip brings its own.
 set_clock_latency -source 0 [all_clocks]
+
+# Inputs of a gate that carry one signal are timed one by one, as the open timer and sign-off time them.
+# Timed as switching together, the model's early arcs at the ready and valid outputs and its hold at
+# reg_wdata[0] came out 7 to 13.5 ps pessimistic against the block at SS.
+{*}$::env(SEPARATE_INPUTS_COMMAND)
 
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
