@@ -123,6 +123,12 @@ VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS) VI
 
 .PHONY: views views-check views-pins views-netlists views-sdc views-timing views-equivalence pin-order
 
+# The kit has one set of extraction rules, so both corners' SPEF files are one extraction, made by the open
+# layout tool with the kit's via resistances as sign-off makes it.
+VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_64x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+
 # The timing models come from the functional constraints without the port driving cells, because the
 # model would count the clock port's driver into every arc. Each corner has a session of its own, so the
 # fast model keeps the fast clock-to-output. The layout tool ages only the setup and hold arcs, so
@@ -132,6 +138,11 @@ views:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	grep -q '^set_driving_cell' constraints/tru_func.sdc
 	grep -v '^set_driving_cell' constraints/tru_func.sdc > $(VIEWS)/view_func.sdc
+	EXTRACT_LEFS="$(VIEW_LEFS)" EXTRACT_DEF=$(FINAL_DEF) EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    EXTRACT_SPEF=$(VIEWS)/tru_slow.spef PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_splash -exit scripts/extract.tcl \
+	    > $(VIEWS)/logs/extract.log 2>&1 || { tail -20 $(VIEWS)/logs/extract.log; exit 1; }
+	grep '^EXTRACT written' $(VIEWS)/logs/extract.log
+	cp $(VIEWS)/tru_slow.spef $(VIEWS)/tru_fast.spef
 	for corner in slow fast; do \
 	    $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/view_func.sdc $(LAYOUT_SCRIPT) scripts/views_write.tcl \
 	        > $(VIEWS)/logs/write_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/write_$$corner.log; exit 1; }; \

@@ -4,6 +4,7 @@ if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 }
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set macros {fakeram7_64x256 fakeram_256x128}
 if {[info exists ::env(CHECK_MACROS)]} {
     set macros $::env(CHECK_MACROS)
@@ -91,6 +92,7 @@ proc read_final_def {} {
 # every net that has a load, or the layout and the SPEF do not belong together.
 proc read_parasitics {} {
     if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
+        set_cut_resistance $::platform
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
         return "extracted from the routed wires"

@@ -22,18 +22,16 @@ read_corner_liberty $kit_corner
 set_cmd_units -time ps -capacitance fF
 
 # parasitics
-# The kit has one set of extraction rules, so both corners' files come from the same rules.
-set rules $::platform/rcx_patterns.rules
-need_file $rules "extraction rules"
-extract_parasitics -ext_model_file $rules
-write_spef $views/tru_$corner.spef
-read_spef $views/tru_$corner.spef
+# The views' SPEF comes from the open layout tool with the kit's via resistances (scripts/extract.tcl).
+set spef $views/tru_$corner.spef
+need_file $spef "SPEF"
+read_spef $spef
 
 # The constraints are read with the tree built, so that the port budgets count from the mean register
 # arrival. The SPEF is read again after them because their port loads come after the first reading.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $views/tru_$corner.spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 # write_timing_model adds any source latency to the arcs, and the chip brings its own.
