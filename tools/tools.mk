@@ -154,4 +154,8 @@ LAYOUT_SCRIPT = $(LAYPNR) -exit
 
 # own checks: the open timer, and the simulator's reset bench
 OPENROAD ?= $(shell command -v openroad)
+
+# The routed ECO times on parasitics that the open layout tool extracts with the kit's via resistances, as
+# sign-off does, because laypnr's extraction leaves them out (scripts/extract.tcl).
+export OPEN_LAYOUT_TOOL = $(OPENROAD)
 RESET_SIM = tools/reset_sim.sh
