@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+
+# Inputs of a gate that carry one signal are timed one by one, as sign-off's timer does.
+{*}$::env(SEPARATE_INPUTS_COMMAND)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BLOCK_FLOW)/layers.tcl
 source $::env(BLOCK_FLOW)/hold_repair.tcl
@@ -24,13 +27,53 @@ proc pin_places {net} {
 }
 
 # Timing reads the extraction only through SPEF, once for each corner.
+# The layout tool's own extraction leaves out the kit's via resistances, which sign-off counts, and read the
+# clock tree about 5 ps early at FF on run 16, so hold read 2.6 ps better here than at sign-off. The layout
+# is therefore extracted by the open layout tool as sign-off extracts it (scripts/extract.tcl).
 proc extract_for_timing {} {
+    set def $::env(RESULTS_DIR)/5_eco_extract.def
     set spef $::env(RESULTS_DIR)/5_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    set log $::env(LOG_DIR)/5_4_eco_extract.log
+    write_def $def
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
+            $::env(OPEN_LAYOUT_TOOL) -no_splash -exit $::env(BLOCK_ROOT)/scripts/extract.tcl >& $log} message]} {
+        puts "ECO: extraction failed ($message), see $log"
+        exit 1
+    }
+    file delete $def
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+
+    # Every driver with a load must be annotated, or the SPEF does not belong to this layout.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set loaded 0
+    set listing 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set listing 1
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+            set listing 0
+        } elseif {$listing && $line ne ""} {
+            set pin [get_pins -quiet $line]
+            if {$pin eq ""} {
+                set pin [get_ports -quiet $line]
+            }
+            if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] +
+                    [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+                incr loaded
+            }
+        }
+    }
+    if {![info exists partial] || $loaded || $partial} {
+        puts "ECO: the extracted SPEF leaves $loaded loaded drivers unannotated and [expr {[info exists partial] ? $partial : {an unread number of}}] partly"
+        exit 1
+    }
+    puts "ECO: parasitics from the open layout tool on every loaded driver"
 }
 
 proc report_slack {when} {
@@ -113,15 +156,13 @@ for {set round 1} {$round <= 3} {incr round} {
 # buffers on estimated M5 wires, and the extracted upper nets on M6 and M7 with their wider rule carry more
 # load, so some tree nets end over the limit (run 14: 29 pins, worst 65.0 ps). The driver of each tree net
 # with a pin over the aim is made one size stronger, the same function and Vt, and the tree timed again,
-# until no pin is over the aim or the driver is the strongest. The aim leaves 5 ps for the change on nets
-# routed again and for the difference between this timer and our clock tree check (clock tree attempt 4 in
-# runs/clock_tree.rst).
+# until no pin is over the aim or the driver is the strongest. This session and our clock tree check now
+# read the same extraction, so the aim leaves 3 ps for the change on nets routed again.
 set ::clock_slew_repair [expr {![info exists ::env(ECO_CLOCK_SLEW)] || $::env(ECO_CLOCK_SLEW)}]
-set ::clock_slew_aim 45.0
-# With the stronger tree, hold repair at its default setup margin of 0 took a fill input from +30.5 ps of
-# setup to -1.4 ps; with the option it keeps 5 ps of setup, about the largest difference to sign-off on
-# paths other than the clock gate enable (see the setup repair below).
-set ::hold_setup_margin [expr {$::clock_slew_repair ? {-setup_margin 5} : {}}]
+set ::clock_slew_aim 47.0
+# Hold repair keeps 10 ps of setup on the paths that it delays. On run 17 it delayed the path from
+# scan_in[5] at 5 ps of setup, and routing the new cells took 8.8 ps of that (-3.5 ps at sign-off).
+set ::hold_setup_margin {-setup_margin 10}
 set ::clock_ladders {
     {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
     {BUFx4 BUFx5}
@@ -314,17 +355,16 @@ proc eco_round {round} {
     set_case_analysis 0 [get_ports test_mode]
 
     # Setup only where it misses, and a few cells at a time: a full setup repair here resizes most of the
-    # design, and every touched net must be routed again. At sign-off's 50 worst setup ends at SS this
-    # session read up to 13.1 ps more slack than sign-off (a clock gate enable, within 4.9 ps at every
-    # other end), so the repair aims at 14 ps.
-    if {[worst_slack -max -corner slow] < 14.0} {
-        repair_timing -setup -setup_margin 14 -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_OPTIONS) -verbose
+    # design, and every touched net must be routed again. On sign-off's extraction this session reads
+    # sign-off's setup within 0.3 ps (run 17), so the repair aims at 10 ps for the routing of the touched
+    # nets alone.
+    if {[worst_slack -max -corner slow] < 10.0} {
+        repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_OPTIONS) -verbose
     }
 
-    # Hold with the delay cells, at ends under 7 ps on extracted wires. At sign-off's 50 worst hold ends at
-    # FF this session read up to 7.0 ps more slack than sign-off, on port registers and their scan inputs
-    # (u_writeback/port_data, u_reproject/rd_addr), where input delays count from the mean clock arrival,
-    # which sign-off takes at each corner alone. At 3 ps sign-off missed hold by 2.5 ps.
+    # Hold with the delay cells, at ends under 7 ps on extracted wires. On sign-off's extraction this session
+    # reads hold within 1.4 ps of sign-off (run 17, a fill input), because a port's input delay counts from
+    # the mean clock arrival, which sign-off takes at each corner alone.
     unset_dont_use [get_lib_cells $::hold_delay_cells]
     repair_timing -hold -hold_margin 7 {*}$::hold_setup_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
     set_dont_use [get_lib_cells $::hold_delay_cells]
@@ -359,12 +399,14 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
 # Routing the touched nets again takes back a few ps of what the repair gained. A round that leaves setup or
-# hold under 3 ps on the extraction is followed by another, up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
+# hold under 3 ps on the extraction is followed by another, up to four rounds.
+for {set round 1} {$round <= 4} {incr round} {
     eco_round $round
     set setup [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
     puts [format "ECO round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    report_checks -path_delay max -corner slow -group_path_count 3 -format end
+    report_checks -path_delay min -corner fast -group_path_count 3 -format end
     if {$setup >= 3.0 && $hold >= 3.0} break
 }
 report_slack after

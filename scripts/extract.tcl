@@ -1,6 +1,6 @@
 # Parasitics of the final layout as sign-off extracts them, in the open layout tool
-# The layout tool's own extraction leaves out the kit's via resistances (runs/hold_margin.rst), so the views
-# take their SPEF from here. The layout comes as a DEF, since the open tool cannot read the layout tool's
+# The layout tool's own extraction leaves out the kit's via resistances (runs/hold_margin.rst), so the routed
+# ECO and the views take their SPEF from here. The layout comes as a DEF, since the open tool cannot read the layout tool's
 # database.
 
 source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
