@@ -150,7 +150,7 @@ views:
 	    python3 scripts/model_aging.py $(VIEWS)/tru_$$corner.lib constraints/grade.tcl || exit 1; \
 	done
 	for mode in func shift; do \
-	    $(VIEW_ENV) VIEW_MODE=$$mode $(LAYOUT_SCRIPT) scripts/views_sdc.tcl \
+	    $(VIEW_ENV) VIEW_MODE=$$mode $(OPENROAD) -no_splash -exit scripts/views_sdc.tcl \
 	        > $(VIEWS)/logs/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
 	    grep '^VIEW' $(VIEWS)/logs/sdc_$$mode.log; \
 	done
