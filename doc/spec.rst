@@ -441,16 +441,18 @@ and latency). With the grade's derates the timer puts the registers about
 The builder sizes the tree on estimated M5 wires, and the routed upper nets on
 M6 and M7 carry more, so on run 14 29 tree pins ended over the 50 ps limit at
 SS. The tree is therefore finished on the routed layout, in each round of the
-ECO (``flow/eco.tcl``). The driver of every tree net with a pin over 45 ps at
-SS is made one size stronger until the net is under, and a long upper wire
-whose far loads see 10 ps more slew than its driver gets a buffer halfway,
-routed on M6 and M7 with the tree's rule. The 5 ps under the limit cover the
-nets routed again and the difference between the layout tool's timer and our
-clock-tree check. Because a faster branch moves the mean register arrival, the
+ECO (``flow/eco.tcl``). The ECO times on the same extraction as sign-off, with
+the kit's resistance on every via, which the layout tool's own extraction
+leaves out. The driver of every tree net with a pin over 47 ps at SS is made
+one size stronger until the net is under, and a long upper wire whose far
+loads see 10 ps more slew than its driver gets a buffer halfway, routed on M6
+and M7 with the tree's rule. The 3 ps under the limit cover the nets routed
+again. Because a faster branch moves the mean register arrival, the
 constraints are read again after each change, so that the port budgets follow
-the tree as it stands, and hold repair in the ECO keeps 5 ps of setup. On run
-15 this made 57 tree cells stronger and added 6 buffers, and the worst tree pin
-is 48.3 ps at SS (run record Clock tree slew and latency).
+the tree as it stands, and hold repair in the ECO keeps 10 ps of setup. On run
+18 this made 50 tree cells stronger and added 10 buffers, and the worst tree
+pin is 48.1 ps at SS (run records Clock tree slew and latency, and Hold margin
+at FF).
 
 RTL freeze
 ----------

@@ -25,6 +25,9 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 13     ECO, routed and filled  +5.1 ps    0         +3.3 ps    8           0     133,112    52,068 um2 70%  5f6278b90adc
 14     ECO, routed and filled  +0.4 ps    0         +3.7 ps    12          0     134,236    52,054 um2 70%  5f6278b90adc
 15     ECO, routed and filled  +2.3 ps    0         +7.0 ps    12          0     134,458    52,074 um2 70%  5f6278b90adc
+16     ECO, routed and filled  +0.2 ps    0         +4.6 ps    12          (f)   (f)        (f)             5f6278b90adc
+17     ECO, routed and filled  -3.3 ps    (f)       +1.0 ps    12          (f)   (f)        (f)             5f6278b90adc
+18     ECO, routed and filled  +1.9 ps    0         +2.2 ps    12          0     134,582    52,081 um2 70%  5f6278b90adc
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -48,7 +51,17 @@ Their global route is the same, and run 15's ECO read 36 tracks over on 24 edges
 route, at the bank seams of channels A and B, before the router finished with no fault. The whole
 sign-off of both is in ``signoff_release.rst``.
 
-Runs 3 to 15 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
+(f) Runs 16 and 17 were built in one work folder after run 15, and each was replaced by the next, so
+only the ECO's last figures and sign-off's slack check of each were kept (runs/hold_margin.rst).
+
+Runs 16 to 18 change only the routed ECO of run 15, whose routed database they share byte for byte. Run
+16 raised the ECO's hold margin to 12 ps. From run 17 on, the ECO times on the open layout tool's
+extraction with the kit's via resistances, as sign-off does, so the setup and hold of runs 17 and 18 are
+read on sign-off's extraction, while those of earlier runs are read on the layout tool's. Run 18 is the
+layout of release 1.2. Sign-off's slack check read setup +4.29, -3.52 and +3.12 ps and hold +2.05, -0.40
+and +2.51 ps on runs 16, 17 and 18.
+
+Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
 
 Records
@@ -65,6 +78,8 @@ Records
 * ``power_grid.rst``: the power grid's via stacks, the DRC they broke and the IR drop.
 * ``slew.rst``: data slew at sign-off against the flow, the scan enable trees, slew repair after routing and the ECO margins.
 * ``buffering.rst``: register copies for the wide selects, and the buffering they removed.
-* ``views.rst``: the hand-off views of runs 13 to 15 and their read-back.
+* ``views.rst``: the hand-off views of runs 13 to 15 and 18 and their read-back.
 * ``signoff_run12.rst``: the whole sign-off run on run 12, what it failed and what followed.
-* ``signoff_release.rst``: the whole sign-off runs of runs 14 and 15, and the clean builds that made them.
+* ``signoff_release.rst``: the whole sign-off runs of runs 14, 15 and 18, and the clean builds that made them.
+* ``hold_margin.rst``: runs 16 to 18, hold at FF, the extraction that the flow and sign-off read, and the
+  ECO's margins on sign-off's extraction.

@@ -222,3 +222,14 @@ layout (new power grid, scan enable trees and slew repair after routing) could n
 settings the ECO ended at -24.1 ps there, against -20.6 ps with run 13's settings. The flow therefore keeps
 run 13's tree settings for the builder. Since run 15 the routed ECO finishes the tree as in attempt 4e,
 which meets the slew and layer rules at every corner without the latency that attempt 1 spent.
+
+The via resistances
+-------------------
+
+The figures above were read on the layout tool's extraction and, in our clock tree check, on the open
+layout tool's extraction without via resistance. Sign-off extracts with the kit's resistance on every
+cut, and the tree's upper nets reach M6 and M7 through many of them. Read with the via resistances, run
+15's tree has two pins over the limit at SS (50.8 ps at ``clkbuf_3_0__f_u_window__11626_/A`` and
+50.4 ps at ``clkbuf_leaf_5_u_window__11626_/A``), where the check had read 48.3 ps. Since run 18 the ECO
+and our check both read sign-off's extraction, the ECO's aim is 47 ps, and the worst tree pin of run 18
+is 48.1 ps at SS (``macro_group_1/A``), 44.1 ps at FF and 45.0 ps at TT (runs/hold_margin.rst).

@@ -1,16 +1,109 @@
-Hand-off views of runs 13 to 15
-===============================
+Hand-off views of runs 13 to 15 and 18
+======================================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 15 first, then those of runs 14 and 13.
+gives the views of run 18 first, then those of runs 15, 14 and 13.
 
-Run 15 is the layout of release 1.1, run 14 with the clock-tree slew repair in the routed ECO (commit
-4b800dc). It holds 134,458 cells and 6 more clock buffers than run 14. Run 14 is the layout of release
-1.0, built by the scripts of commit 42e3902 from the same RTL as run 13, with 134,236 cells and M8
-supply straps 1.2 um wide at a 4.8 um pitch for each rail. Run 13 is the layout that run 13's scripts
-build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own views had been written by the flow's abstract
-step, which overwrote the flow's final SDC, and were never read back.
+Run 18 is the layout of release 1.2, run 15 with the routed ECO timed on sign-off's extraction
+(runs/hold_margin.rst). It holds 134,582 cells. Run 15 is the layout of release 1.1, run 14 with the
+clock-tree slew repair in the routed ECO (commit 4b800dc). It holds 134,458 cells and 6 more clock
+buffers than run 14. Run 14 is the layout of release 1.0, built by the scripts of commit 42e3902 from the
+same RTL as run 13, with 134,236 cells and M8 supply straps 1.2 um wide at a 4.8 um pitch for each rail.
+Run 13 is the layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own
+views had been written by the flow's abstract step, which overwrote the flow's final SDC, and were never
+read back.
+
+Run 18 read-back
+----------------
+
+Three things changed in how the views are written since run 15. The timing models are written with the
+layout tool timing a gate's inputs one by one (below). The SPEF comes from the open layout tool with the
+kit's via resistances, as sign-off extracts it (``scripts/extract.tcl``), where the layout tool's own
+extraction left them out. The constraints views are resolved in the open timer on the netlist view,
+which names the register that port budgets count from as sign-off does; resolved in the layout tool,
+run 18's functional constraints named ``u_fill/g_entry[1].data[350]`` in place of sign-off's
+``u_window/macro_ctx[158]``, and read setup 2.0 ps below sign-off.
+
+``make views THREADS=4`` and ``make views-check THREADS=4`` were run on run 18's final database in a
+work folder, with the scripts of commit 370fb64. Every check passed but the equivalence check, which
+found no synthesis snapshot in that folder and did not run. The views written there by the scripts of
+commit 3ad8765 had been found EQUIVALENT to the RTL. The clean build of the release repeats both
+(runs/signoff_release.rst).
+
+==========================  ==============================================  ==================================
+view                        read by, against                                result on run 18
+==========================  ==============================================  ==================================
+LEF pins and outline        our script with KLayout, against the DEF and    1,563 signal pins equal in name,
+                            the GDS (``views_pins.py``)                     direction, layer and shape, in an
+                                                                            outline of 336.690 x 225.180 um.
+                                                                            Supply straps equal, 46 of VDD and
+                                                                            47 of VSS on M8 and 28 of each on
+                                                                            M9. OBS on M1 to M7
+netlists                    each other, instance by instance                134,602 instances alike, and
+                            (``views_netlists.py``)                         150,154 taps, fill and decap cells
+                                                                            in the physical one only
+timing model, SS and FF     open timer, the model in a wrapper against      60 ports pass at each corner,
+                            the block's netlist and SPEF                    largest difference 4.55 ps at SS
+                                                                            and 4.64 ps at FF
+constraints, both modes     open timer on the netlist view and SPEF at SS   every name found. Func read
+                            (``views_sdc_check.tcl``)                       +3.1 ps setup and +7.1 ps hold,
+                                                                            as sign-off reads run 18
+pin order                   ``pin_order.py`` on the LEF view                1,563 pins, west 950, east 412,
+                                                                            south 201
+==========================  ==============================================  ==================================
+
+The largest difference of each interface in ps on run 18, negative where the model is pessimistic:
+
+=========  =====================  =====================  =====================  =====================
+interface  setup at SS            hold at SS             setup at FF            hold at FF
+=========  =====================  =====================  =====================  =====================
+quad       -3.49 (quad_ready)     -1.90 (quad_ready)     -3.50 (quad_ready)     -1.86 (quad_ready)
+fill       -3.82 (fill_ready)     -2.07 (fill_ready)     -3.82 (fill_ready)     -2.08 (fill_ready)
+shade      -4.53 (shade_ready)    -1.99 (shade_ready)    -4.50 (shade_ready)    -1.95 (shade_ready)
+result     -3.75 (result_valid)   -2.01 (result_data)    -3.64 (result_valid)   -1.99 (result_data)
+drain      -4.55 (drain_valid)    -2.37 (drain_data)     -4.64 (drain_valid)    -2.24 (drain_data)
+register   -2.44 (reg_rdata[31])  -1.34 (reg_rdata[31])  -1.97 (reg_rdata[31])  -1.24 (reg_rdata[31])
+=========  =====================  =====================  =====================  =====================
+
+Every port agrees within 2.4 ps for hold and 4.6 ps for setup, the share of the aged arcs that their
+nets carry. The layout tool's sessions that wrote the views read setup +10.0 ps and hold +5.7 ps at SS,
+and setup +147.1 ps and hold -0.6 ps at FF, with the view constraints on the views' SPEF. The view
+constraints have no port driving cells, so the fill inputs reach their registers sooner than with the
+functional constraints, where sign-off reads hold at FF +2.51 ps.
+
+The timing model fault of runs 13 to 15
+---------------------------------------
+
+On run 15 the timing model was 6.6 to 11.9 ps pessimistic for hold at SS at the three readies and the
+valids of result and drain, and 13.5 ps at ``reg_wdata[0]``. The cause is the way the layout tool times a
+gate whose inputs carry one signal. By default it times those inputs as switching together, and its
+model writer keeps that timing. The open timer, which reads the block back and which sign-off uses,
+times each input alone.
+
+``reg_wdata[0]`` reaches only ``u_register_port/wdata_hold[0]`` on reg_clk, through one buffer and an AO32
+whose A2 and A3 both take the port's net. The layout tool's own session at SS read the falling input
+both ways::
+
+    inputs together   19.33  105.21 v u_register_port/_444_/Y (AO32x1_ASAP7_75t_R)
+                       3.39   85.76   library hold time
+    inputs one by one 32.19  118.07 v u_register_port/_444_/Y (AO32x1_ASAP7_75t_R)
+                       2.75   85.12   library hold time
+
+The AO32 is 12.9 ps faster with both inputs falling, and its sharper edge asks 0.6 ps more hold of the
+flop, so the model asked 31.2 ps of hold where the block needs 17.8 ps. The ready and valid gates take a
+reset synchronizer's output through its test bypass, an OA222 whose B2 and C1 both take the inverted
+second stage. Timed together, those inputs make the falling edge the earliest one, and the layout tool
+read the earliest ``quad_ready`` arrival at 416.0 ps against 423.8 ps one by one, which accounts for the
+1.9 to 2.3% recorded for run 14 below. The other suspects were ruled out: ``reg_wdata[0]`` reaches no
+register on gpu_clk, so the exceptions that the model writer leaves out play no part, and the earliest
+paths start at the synchronizer flops' clock pins, not at their clear pins.
+
+``scripts/views_write.tcl`` now has the layout tool time the inputs of a gate one by one before the model
+is written (the setting is named in tools/). Written so from run 15's database, the models agreed with
+the block within 4.5 ps at every port, and ``reg_wdata[0]`` needed 17.75 ps of hold at SS against
+17.76 ps in the block. The routed ECO has timed the inputs one by one since run 18, while the flow's
+earlier stages still time them together.
 
 Run 15 read-back
 ----------------
@@ -128,8 +221,8 @@ Run 14 faults and what was not checked
   both asynchronous-clear flops. The earliest path of ``fill_ready`` on run 14 starts at a plain flop,
   ``u_fill/fill_ready_q``. Dividing the model's aged arc by 0.912 gives the layout tool's unaged early
   arc. That arc lies 1.9 to 2.3% below the block's path without derates behind a reset synchronizer and
-  1.1% below it at ``fill_ready``, where the nets' own derate accounts for about 0.4%. Why the tool
-  lowers these arcs is still not known.
+  1.1% below it at ``fill_ready``, where the nets' own derate accounts for about 0.4%. The cause was
+  found later (The timing model fault of runs 13 to 15).
 
   The table gives the earliest arrival at each output in ps on run 14 at SS, from the clock edge at the
   block's pin. The last column compares the unaged model with the block without derates.
@@ -149,7 +242,7 @@ Run 14 faults and what was not checked
   6.8 ps on run 13, on an input arc that the aging script leaves alone. The block's path still runs
   through one buffer and an AO32 into ``wdata_hold[0]``, whose library hold is 2.7 ps at SS. The block
   needs 17.8 ps of hold at the pin at SS and 22.1 ps at FF, and the model asks for 31.2 ps and 28.7 ps,
-  both for a falling input. This is not explained. Both faults are on the safe side.
+  both for a falling input, for the same cause. Both faults are on the safe side.
 * The slow and the fast SPEF of run 14 differ in the last digit of 97 of 7.7 million lines, as run 13's
   did in 155.
 * The other limits of run 13 below hold for run 14 too. The SRAM cells in the GDS are empty, the DEF
@@ -257,11 +350,13 @@ Run 13 faults and what was not checked
 * The ready outputs (``quad_ready``, ``fill_ready``, ``shade_ready``) are 11 to 17.5 ps pessimistic for
   hold at SS. Their earliest path starts at the stream ports' reset synchronizer, an asynchronous-clear
   flop, and there the layout tool's unaged early arc (447.8 ps for ``fill_ready``) already lies about 4%
-  below the block's path without derates, so the aging script derates part of it twice. Why the tool
-  lowers that arc is not known.
+  below the block's path without derates. The layout tool timed the synchronizer's test bypass with
+  two inputs on one signal as switching together, which lowered that arc (explained above, in The timing
+  model fault of runs 13 to 15).
 * ``reg_wdata[0]`` is 13.7 ps (SS) and 6.8 ps (FF) pessimistic for hold, on an input arc that the aging
   script leaves alone. The block's path runs through one buffer and an AO32 into ``wdata_hold[0]``,
-  whose library hold is 3.5 ps, and the model asks for 31.0 ps in all. This is not explained. Both faults are on the safe side.
+  whose library hold is 3.5 ps, and the model asks for 31.0 ps in all, for the same cause. Both faults
+  are on the safe side.
 * The kit has no layout for the two SRAM macros, so their cells in the GDS are empty. The chip's GDS needs
   the memories' own layouts in their place.
 * The kit has one set of extraction rules, so the slow and the fast SPEF come from the same rules. They
