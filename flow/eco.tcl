@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BLOCK_FLOW)/layers.tcl
 source $::env(BLOCK_FLOW)/hold_repair.tcl
+source $::env(BLOCK_FLOW)/open_extract.tcl
 remove_fillers
 set block [ord::get_db_block]
 
@@ -26,54 +27,9 @@ proc pin_places {net} {
     return [lsort $places]
 }
 
-# Timing reads the extraction only through SPEF, once for each corner.
-# The layout tool's own extraction leaves out the kit's via resistances, which sign-off counts, and read the
-# clock tree about 5 ps early at FF on run 16, so hold read 2.6 ps better here than at sign-off. The layout
-# is therefore extracted by the open layout tool as sign-off extracts it (scripts/extract.tcl).
+# Timing reads the extraction only through SPEF, once for each corner, from the open layout tool.
 proc extract_for_timing {} {
-    set def $::env(RESULTS_DIR)/5_eco_extract.def
-    set spef $::env(RESULTS_DIR)/5_eco.spef
-    set log $::env(LOG_DIR)/5_4_eco_extract.log
-    write_def $def
-    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
-            $::env(OPEN_LAYOUT_TOOL) -no_splash -exit $::env(BLOCK_ROOT)/scripts/extract.tcl >& $log} message]} {
-        puts "ECO: extraction failed ($message), see $log"
-        exit 1
-    }
-    file delete $def
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-
-    # Every driver with a load must be annotated, or the SPEF does not belong to this layout.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set text [sta::redirect_string_end]
-    set loaded 0
-    set listing 0
-    foreach line [split $text \n] {
-        set line [string trim $line]
-        if {[regexp {^Found \d+ unannotated drivers} $line]} {
-            set listing 1
-        } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
-            set listing 0
-        } elseif {$listing && $line ne ""} {
-            set pin [get_pins -quiet $line]
-            if {$pin eq ""} {
-                set pin [get_ports -quiet $line]
-            }
-            if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] +
-                    [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
-                incr loaded
-            }
-        }
-    }
-    if {![info exists partial] || $loaded || $partial} {
-        puts "ECO: the extracted SPEF leaves $loaded loaded drivers unannotated and [expr {[info exists partial] ? $partial : {an unread number of}}] partly"
-        exit 1
-    }
-    puts "ECO: parasitics from the open layout tool on every loaded driver"
+    read_open_extraction $::env(RESULTS_DIR)/5_eco.spef $::env(LOG_DIR)/5_4_eco_extract.log
 }
 
 proc report_slack {when} {

@@ -146,13 +146,11 @@ if {![file exists $report]} {
 # Slack on extracted wires, setup at SS and hold at FF. A miss passes only while signoff/pending has a row
 # for the slack check with that kind of item (tru:slack, or tru:slack:setup/... for setup alone) and the
 # slack is no worse than the figure given on that row.
-# Timing reads the extraction only through SPEF, once for each corner.
-set spef $::env(RESULTS_DIR)/route_checks.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+# The slack is read as sign-off reads it, on the open layout tool's extraction and with a gate's inputs
+# timed one by one.
+source $::env(BLOCK_FLOW)/open_extract.tcl
+{*}$::env(SEPARATE_INPUTS_COMMAND)
+read_open_extraction $::env(RESULTS_DIR)/route_checks.spef $::env(LOG_DIR)/route_checks_extract.log
 set listed {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
