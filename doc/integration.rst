@@ -6,9 +6,9 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 15, the layout of release 1.1, read from the
+The figures are those of run 18, the layout of release 1.2, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
-another run. The release notes (doc/release.rst) give the verdict of run 15's
+another run. The release notes (doc/release.rst) give the verdict of run 18's
 whole sign-off run (see `Open items`_).
 
 Outline and pins
@@ -23,7 +23,7 @@ item          value
 ============  ==============================================================
 core          334.53 x 223.02 um (74,607 um2)
 die           336.69 x 225.18 um
-utilization   60.0% at RTL freeze (14,257 um2 of cells, 30,516 um2 of macros), 69.8% after routing (run 15)
+utilization   60.0% at RTL freeze (14,257 um2 of cells, 30,516 um2 of macros), 69.8% after routing (run 18)
 ============  ==============================================================
 
 Pins sit on the die edge, with each bus in bit order so that both neighbours
@@ -44,8 +44,8 @@ south    M7     ``gpu_clk`` at the middle of the south edge and ``reg_clk`` 8 um
 The pitch is 0.192 um on the west edge and 0.48 um on the east edge. Every
 pin's order and coordinate is in doc/pin_order.csv, which
 ``make pin-order`` generates from the LEF view with scripts/pin_order.py, so
-the table follows the layout. The LEF views of runs 13, 14 and 15 give the
-same table. For example, ``fill_data[511]`` is pin 1 of the
+the table follows the layout. The LEF views of runs 13, 14, 15 and 18 give
+the same table. For example, ``fill_data[511]`` is pin 1 of the
 west edge at y = 221.100 um and ``shade_ready`` pin 950 at y = 35.820 um.
 
 Timing at the ports
@@ -66,28 +66,28 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 15), with an ideal clock edge at the block's clock pin
+is read from them (run 18), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 698.2 ps at SS and must not change before 266.7 ps. The hold times
-are large because the block's registers are clocked about 326 ps after its pin
+arrive by 699.8 ps at SS and must not change before 272.4 ps. The hold times
+are large because the block's registers are clocked about 327 ps after its pin
 at SS (see `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             292 in   698.2              266.7             728.7              175.0
-``quad_ready``   1 out    585.6              413.9             326.2              244.8
-fill             513 in   811.6              259.2             807.8              173.6
-``fill_ready``   1 out    560.1              417.0             333.1              249.4
-shade            129 in   787.9              278.3             777.1              175.1
-``shade_ready``  1 out    628.4              404.2             368.2              242.6
-result           153 out  594.2              408.0             338.7              238.3
-``drain_ready``  1 in     793.8              247.4             795.0              169.5
-drain            258 out  607.9              392.8             360.0              238.9
-register         41 in    9,568.8            31.2              9,794.8            29.0
-register         33 out   491.9              267.2             255.0              145.7
+quad             292 in   699.8              272.4             729.9              178.2
+``quad_ready``   1 out    585.0              422.9             326.6              251.7
+fill             513 in   818.3              257.9             808.0              179.0
+``fill_ready``   1 out    564.6              425.8             337.3              254.1
+shade            129 in   780.0              275.4             777.4              178.3
+``shade_ready``  1 out    635.5              413.2             374.8              248.9
+result           153 out  590.9              406.2             337.9              239.3
+``drain_ready``  1 in     794.8              249.2             796.2              171.5
+drain            258 out  611.2              393.5             364.1              240.9
+register         41 in    9,585.6            29.1              9,802.6            28.6
+register         33 out   480.0              264.8             251.2              145.5
 ===============  =======  =================  ================  =================  ================
 
 Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:291]`` and
@@ -103,7 +103,7 @@ functional mode, both at 100 MHz in scan shift. They are asynchronous, and the
 only paths between them are the register port's synchronized handshake, so the
 chip needs no relation between them. Each clock pin must see a transition of
 50 ps at most, the grade's limit for clock nets, and loads its driver with about
-2.6 fF (SS) to 3.1 fF (FF) in run 15's timing views. The block's internal paths
+2.6 fF (SS) to 3.1 fF (FF) in run 18's timing views. The block's internal paths
 took 22 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of
 the chip's clocks.
 
@@ -114,22 +114,19 @@ point from which the port budgets count.
 ==========  ======  =====================  =============  ===========
 clock       corner  earliest               mean register  latest
 ==========  ======  =====================  =============  ===========
-gpu_clk     SS      195.6 ps (SRAM macro)  325.9 ps       432.9 ps
-gpu_clk     FF      128.6 ps (SRAM macro)  205.9 ps       275.4 ps
-reg_clk     SS      58.1 ps                66.5 ps        74.7 ps
-reg_clk     FF      39.4 ps                45.4 ps        51.1 ps
+gpu_clk     SS      196.3 ps (SRAM macro)  327.2 ps       438.8 ps
+gpu_clk     FF      129.8 ps (SRAM macro)  208.6 ps       283.3 ps
+reg_clk     SS      59.4 ps                68.3 ps        77.7 ps
+reg_clk     FF      40.4 ps                47.0 ps        53.8 ps
 ==========  ======  =====================  =============  ===========
 
 The window macros are clocked early on purpose, to give their inputs the 50 ps
-of hold they need, so they set the earliest arrival of ``gpu_clk``. The timing
-views give the same spread as clock-tree arcs (194.3 to 436.9 ps at SS, 127.3
-to 279.6 ps at FF, at the smallest clock transition). The figures are those of
-run 15, read from its views. Its tree was built by the layout tool from the pin
-and finished on the routed layout for slew (the specification's clock tree
-section). The latest arrival is behind a buffer that the ECO put halfway along
-an 83 um upper net of the window's capture tree, 45 ps later than on run 14,
-while the mean moved by 0.4 ps. The plan's placed trunk was not built (see
-`Open items`_).
+of hold they need, so they set the earliest arrival of ``gpu_clk``. The earliest
+and latest arrivals are the timing views' clock-tree arcs at the smallest clock
+transition, and the mean is read on the block's netlist and SPEF, both on run
+18. Its tree was built by the layout tool from the pin and finished on the
+routed layout for slew (the specification's clock tree section), which
+replaces the plan's placed trunk.
 
 Resets
 ------
@@ -138,7 +135,7 @@ Both resets are active low, asserted asynchronously and released through a
 synchronizer inside the block, two edges after the port rises. The chip must
 hold ``gpu_rst_n`` low for at least 4 ``gpu_clk`` cycles and ``reg_rst_n`` for
 at least 4 ``reg_clk`` cycles, and neither may glitch. In the timing views
-``gpu_rst_n`` has a setup arc to ``gpu_clk`` (about 103 ps at SS in run 15) and
+``gpu_rst_n`` has a setup arc to ``gpu_clk`` (94 to 115 ps at SS over the clock transitions of the view, run 18) and
 arcs to the five stream readies and valids, which it clears at once.
 
 ``gpu_rst_n`` alone clears the pipeline, the window ring state, the fill buffer,
@@ -155,7 +152,7 @@ Power
 -----
 
 The supplies are ``VDD`` (0.70 V at TT, 0.63 V at SS) and ``VSS``. Their pins are the grid's
-straps, which run east to west on M8 and north to south on M9. Run 15's M8
+straps, which run east to west on M8 and north to south on M9. Run 18's M8
 straps are 1.2 um wide at a 4.8 um pitch for each net, so that VDD and VSS
 alternate every 2.4 um with 1.2 um between them (46 of VDD, 47 of VSS). The M9
 straps are unchanged from run 13, 1.6 um wide at a 12 um pitch for each net with
@@ -165,19 +162,18 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-Run 15's power is given in doc/release.rst. The static IR limit is 3% of the
-supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the levels add. The block's own analysis,
-at 175 mW with a bump array at 50 um on its M9 straps, read 1.79% (12.5 mV) on
-VDD and 1.87% (13.1 mV) on VSS on grid attempt 1, a build of the same grid as
-runs 14 and 15 (runs/power_grid.rst). That leaves 1.13 points of the 3% on VSS
-for the chip's own drop up to the block's straps. Run 15's own IR figure is
-given in doc/release.rst.
+The workload's power on run 18 is 175.3 mW at TT. The static IR limit is 3%
+of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
+levels add. The block's own analysis of run 18, at 175.3 mW with a bump array at
+50 um on its M9 straps, read 1.79% (12.5 mV) on VDD and 1.87% (13.1 mV) on VSS.
+That leaves 1.13 points of the 3% on VSS for the chip's own drop up to the
+block's straps (runs/power_grid.rst has the grid's design).
 
 Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 479 flops (run 15). Chain 59 holds the ``reg_clk``
+flops. The longest holds 479 flops (run 18). Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -235,7 +231,8 @@ file                                  contents
 
 Each timing view is written in a session of its own, so the fast view keeps the
 fast delays, from the functional constraints without the port driving cells,
-which would add a driver's delay to every arc. The aging reaches the arcs by the
+which would add a driver's delay to every arc. The session times a gate's
+inputs that carry one signal one by one, as the open timer does. The aging reaches the arcs by the
 grade's derates on cell delays, which are in force in the session that writes
 the view, together with the extracted parasitics. The layout tool applies them
 only to the setup and hold arcs, so scripts/model_aging.py scales the
@@ -243,39 +240,34 @@ clock-to-output, reset and clock-tree arcs afterwards by the same factors (1.113
 late, 0.912 early). The constraints files stand alone, with every port delay
 tied to a register by name, and need neither the grade script nor the sign-off
 command's own scripts. The kit has one set of extraction rules, so both SPEF
-files come from the same rules. Read a SPEF with the netlist view. The open
+files are one extraction, made by the open layout tool with the kit's via
+resistances as sign-off makes it. Read a SPEF with the netlist view. The open
 timer does not find its flat instance names when the block is read from the
 DEF, because the hierarchy dividers in those names are not escaped.
 
 Open items
 ----------
 
-The figures are of run 15 unless said otherwise.
+The figures are of run 18 unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
-sign-off                      the release notes (doc/release.rst) give the verdict of run 15's
-                              whole sign-off run. Its slack is +5.1 ps of setup at SS and
-                              +2.3 ps of hold at FF. The sign-off tool's closing notes (ASAP7
+sign-off                      the release notes (doc/release.rst) give the verdict of run 18's
+                              whole sign-off run. Its slack is +3.1 ps of setup at SS and
+                              +2.5 ps of hold at FF. The sign-off tool's closing notes (ASAP7
                               at size) saw hold inside a block read 4 to 6 ps worse in flat
                               timing at a top than alone, so a chip that times TRU flat may
-                              find hold misses inside it
-data slew                     0 pins over the 100 ps limit after the flow's ECO. The sign-off
-                              figure is in doc/release.rst
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 48.3 ps at
-                              SS, and every upper net on M6 and M7 (our clock-tree check)
-clock trunk                   the plan's placed trunk missed in three attempts, so the tree
-                              builder's tree is used and the insertion above is its own
+                              find hold misses inside it, at the fill inputs first
+data slew                     0 pins over the 100 ps limit, worst 92.7 ps at SS
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 48.1 ps at
+                              SS, and every upper net on M6 and M7 (our clock-tree check, on
+                              sign-off's extraction)
 global route                  12 tracks over at the bank seams before detailed routing; the
                               router finishes with no fault (see signoff/pending)
-IR drop                       1.87% (VSS) of 3% used by the block on grid attempt 1, a build of
-                              the grid of runs 14 and 15 (runs/power_grid.rst), which leaves
-                              1.13 points for the chip. Run 15's own figure is in
-                              doc/release.rst
-timing views                  the ready outputs and the valids of result and drain up to 11.9 ps
-                              and ``reg_wdata[0]`` 13.5 ps pessimistic for hold at SS against
-                              the block, not explained (runs/views.rst)
+IR drop                       1.87% (VSS) of 3% used by the block, which leaves 1.13 points
+                              for the chip
+timing views                  within 4.6 ps of the block at 60 ports, on the pessimistic side
 shift mode                    no timing view, the chip times shift from the netlist and SPEF
 SRAM layouts                  empty cells in the GDS
 ============================  ==================================================================

@@ -1,6 +1,117 @@
 TRU releases
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 of TRU is commit 86edcd6. It holds the same RTL, testbench, protocol
+models and constraints as 1.1, the layout scripts with the changes below, the
+sign-off configuration with the figures of its own layout, and the documents.
+The layout it builds is run 18 (runs/README.rst), and ``make views`` writes the
+hand-off views from it (doc/integration.rst).
+
+Against 1.1 the layout changes in the routed ECO alone. Each round now has the
+open layout tool extract the layout with the kit's via resistances, as sign-off
+extracts it, and times it with a gate's inputs that carry one signal timed one
+by one, as sign-off's timer does. The layout tool's own extraction leaves the
+via resistances out, and read the clock tree a few ps early at FF. The ECO's
+margins were set again for the new extraction (runs/hold_margin.rst). The RTL,
+the netlist and the layout up to routing are those of 1.1.
+
+Our own checks and the views changed with it. The aged timing and clock tree
+checks extract with the via resistances and read sign-off's figures, and the
+routed-design checks that CI runs read the ECO's extraction. The views'
+SPEF comes from the same extraction, the constraints views are resolved by the
+open timer, and the timing models are written with inputs timed one by one,
+which removed their hold pessimism at the readies and valids (runs/views.rst).
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on a build of commit 3ad8765,
+which builds the same layout, and wrote ``runs/signoff.csv``, which commit
+c544a86 holds as the command wrote it. ``make signoff`` then ran once from a
+clean checkout of commit 86edcd6 with an empty build folder. It built run 18
+from synthesis to GDS, ran the whole sign-off and then our own checks. The
+sign-off command's summary::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.003122 hold_slack_ns=0.00251 power_mw=175.34 synth_cells=84367
+          die_area_um2=75816 die_aspect=1.4952 tile_throughput=512
+
+The worst setup path at SS runs from ``scan_in[43]`` into the scan input of
+``u_crossbar/tap_records[580]`` (+3.1 ps), and the worst hold path at FF from
+``fill_data[56]`` into ``u_fill/beat_data[56]`` (+2.5 ps).
+runs/signoff_release.rst gives every check's line.
+
+Our own checks on 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran our checks on run 18 after the sign-off command, and all
+five pass. Aged timing and the clock tree check now extract with the via
+resistances, so their slack equals sign-off's.
+
+====================================  =======  ============================================================
+check                                 result   figures
+====================================  =======  ============================================================
+clock tree slew and layers            PASS     worst tree pin 48.1 ps at SS, 44.1 ps at FF, 45.0 ps at TT;
+                                               all 977 upper clock nets on M6 and M7
+aged timing, both modes, SS and FF    PASS     functional setup +3.1 ps at SS, hold +2.5 ps at FF
+Vt mix                                PASS     SLVT 14.4% of 134,582 cells, utilization 69.8%
+scan shift, every chain               PASS     60 chains, longest 479 flops
+reset simulation, RTL and netlist     PASS     4,558 samples of the port handshakes, none unknown
+====================================  =======  ============================================================
+
+The hand-off views of run 18 were written by ``make views`` and read back by
+``make views-check`` on the same build (runs/views.rst). Pins agree in the LEF,
+DEF and GDS, the netlist view is proved equal to the RTL, the constraints views
+read sign-off's slack, and the timing models lie within 4.6 ps of the block at
+60 ports, always on the pessimistic side.
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+====================================  ==============================  ======================================
+target                                limit                           run 18
+====================================  ==============================  ======================================
+clock, SS, 15-year aging              1.35 GHz (740.7 ps)             setup +3.1 ps, hold +7.1 ps
+hold at FF                            slack at least 0                +2.5 ps
+throughput and latency                512 cycles a tile, 16 cycles    128 x 4 lanes, 15 cycles
+data slew                             100 ps                          92.7 ps worst, at SS
+clock slew at the registers           50 ps                           33.7 ps at TT
+clock slew at every tree pin          50 ps                           48.1 ps worst, at SS
+port register skew, gpu_clk           37.0 ps                         19.2 ps at SS
+static IR drop                        3% per rail                     VDD 1.79%, VSS 1.87%
+power, workload at TT                                                 175.3 mW
+DRC, routing, LVS                     no fault                        none in the judged rules
+outline                               75,816 um2, aspect 1.45-1.55    336.69 x 225.18 um, 1.495
+cells                                 about 80,000 instances          84,387 synthesized, 134,582 placed
+SLVT share                            at most 25%                     14.4%
+scan                                  chains of at most 500 flops     60 chains, longest 479
+coverage                              90% lines and branches          100%, 97.1%
+mutants                               85% all, 70% control            30 of 30, 20 of 20
+====================================  ==============================  ======================================
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and what was tried.
+
+* Hold at FF is +2.5 ps, thin for a chip that times the block flat. A larger
+  hold margin in the ECO lowered it (run 16), because the fill inputs that set
+  it have little setup to give.
+* The designed buffer trees on scan_en and test_mode deepened the clock tree
+  with the new power grid and are not in the flow.
+* The register copies for the wide selects are not in the RTL, for the same
+  reason, so layout still adds about 50,000 cells to synthesis.
+* Global routing ends 12 tracks over at one channel seam, and the first
+  incremental route of the ECO 24 tracks on 14 edges; the router finishes
+  with no fault. Three attempts on it did not reach zero (runs/congestion.rst).
+
+The placed clock trunk and the timing models' pessimism, open in 1.1, are
+closed. The sign-off command found five of its checks not applicable to this
+block and ran none of them: frozen, antenna, rebuilt, levels and faults.
+
 Release 1.1
 -----------
 
@@ -61,6 +172,12 @@ The hand-off views of run 15 were written and read back (runs/views.rst). Pins
 agree in the LEF, DEF and GDS, the netlist view is proved equal to the RTL, and
 the timing models lie within 13.5 ps of the block at 60 ports, always on the
 pessimistic side.
+
+After the release, our clock tree check was found to extract without the kit's
+via resistances, which sign-off counts. Read with them, run 15 has two tree
+pins over the 50 ps limit at SS (50.8 and 50.4 ps), so the clock tree line
+above holds only for the extraction it was read on. Release 1.2 closes this
+(runs/hold_margin.rst).
 
 Figures of 1.1
 ~~~~~~~~~~~~~~
@@ -227,5 +344,5 @@ From a clean checkout with the tools of tools/README.rst installed::
     make views       # the hand-off views into build/views
     make views-check # their read-back
 
-``make ci`` is the shorter test that CI runs (about 14 minutes), and
+``make ci`` is the shorter test that CI runs (about 20 minutes), and
 ``make lanes2`` runs the workload on a two-lane build.

@@ -64,9 +64,9 @@ round 2             -3.3 ps           +0.7 ps
 round 3             -3.3 ps           +1.0 ps
 =================  ================  ================
 
-On sign-off's parasitics the routed layout starts 11 ps further from setup than
-the flow had read, and each round's routing of the touched nets takes back what
-the repair gained, so three rounds did not converge. Sign-off's slack check
+Each round's routing of the touched nets took back what the repair gained, so
+three rounds did not converge. (The figures before the first round are read
+with the constraints that the previous final stage left, see run 18.) Sign-off's slack check
 read setup -3.52 ps at ``u_fill/g_entry[5].data[71]`` (the flow -3.29 ps), on
 the path from ``scan_in[5]`` through three delay cells that hold repair had put
 there at 5 ps of setup, and hold -0.40 ps at a fill input (the flow +1.0 ps).
@@ -88,14 +88,17 @@ may take four rounds.
 =================  ================  ================
 ECO step            setup at SS       hold at FF
 =================  ================  ================
-before              -4.9 ps           -1.3 ps
+before              +4.1 ps           -3.4 ps
 round 1             +2.1 ps           -2.1 ps
 round 2             +1.9 ps           +2.2 ps
 round 3             +1.9 ps           +2.2 ps
 round 4             +1.9 ps           +2.2 ps
 =================  ================  ================
 
-Round 4 found nothing left that it could repair. The flow's worst setup end is a scan link into
+The figures before the first round are those of a clean build. In a build where ``make final`` had run
+before, the ECO starts from the constraints that the last final stage wrote, and read -4.9 and -1.8 ps of
+setup there, while the rounds, which read the constraints again once the tree changes, ended the same
+and the routed layout came out byte for byte the same. Round 4 found nothing left that it could repair. The flow's worst setup end is a scan link into
 ``u_crossbar/tap_records[580]`` (+1.9 ps) and its worst hold end the fill
 input into ``u_fill/beat_data[56]`` (+2.2 ps), and the repair reports both as
 beyond its reach (RSZ-0062, RSZ-0064). The fill inputs are limited from both

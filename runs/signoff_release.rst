@@ -1,5 +1,83 @@
-Whole sign-off of runs 15 and 14
-================================
+Whole sign-off of runs 18, 15 and 14
+====================================
+
+Run 18 (release 1.2)
+--------------------
+
+Run 18 is run 15 with the routed ECO timed on sign-off's extraction (runs/hold_margin.rst). A build of
+commit 3ad8765 in a work folder went through the whole sign-off at ``-j 6`` with ``--record`` in 38
+minutes, and wrote ``runs/signoff.csv``, which commit c544a86 holds as the command wrote it. It ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean clone of commit 86edcd6, the release commit, with an empty build
+folder, in 77 minutes, and ended without an error. It built run 18 again, whose final DEF is byte for byte that of the work folder, and ran the
+whole sign-off at ``-j 4``, with CI's own run beside it for the first 20 minutes::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       20 of 20 items passed
+    figures: bench_lanes=4 bench_latency_cycles=15 bench_tile_cycles=128 synth_cells=84367
+      die_area_um2=75816 core_area_um2=74607 cell_area_um2=21273 wire_length_um=1.4789e+06
+      power_mw=175.34 period_ns=0.7407 setup_slack_ns=0.003122 hold_slack_ns=0.00251
+      timed_endpoints=1.2412e+05 exceptions=18 excepted_endpoints=871 max_delays_ns=27.703
+      tile_throughput=512 die_aspect=1.4952
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks then ran on the same build::
+
+    CLOCK TREE CHECK PASS     worst tree pin 48.1 ps at SS, 44.1 ps at FF, 45.0 ps at TT, 977 upper nets
+                              on M6 and M7
+    AGED TIMING PASS          setup +3.1 ps at SS, hold +2.5 ps at FF (sign-off's figures)
+    VT MIX PASS               SLVT 14.4% of 134,582 logic cells
+    SCAN SHIFT PASS           60 chains, longest 479 flops
+    RESET CHECK PASS          RTL and netlist, 4,558 samples each, none unknown
+
+Main figures, with run 15's in brackets:
+
+=====================================  ================================================================
+item                                   figure on run 18 (run 15)
+=====================================  ================================================================
+setup, func, SS                        +3.12 ps, ``scan_in[43]`` to the scan input of
+                                       ``u_crossbar/tap_records[580]`` (+5.09 ps)
+hold, func, FF                         +2.51 ps, ``fill_data[56]`` to ``u_fill/beat_data[56]``
+                                       (+2.26 ps)
+setup at TT and FF                     +97.4 ps and +138.4 ps (+95.7 and +137.8 ps)
+hold, func, SS                         +7.1 ps (+9.6 ps)
+shift mode at SS                       setup +5.47 ns, hold +7.1 ps
+data slew, worst pin                   92.7 ps at SS (limit 100), no pin over at any corner (91.4 ps)
+clock slew at the registers            33.7 ps at TT (32.1 ps)
+port skew, gpu_clk                     19.2 ps at SS (17.1 ps), limit 37.0 ps
+power, workload at TT                  175.3 mW (175.3 mW)
+static IR                              VDD 1.79% (12.5 mV), VSS 1.87% (13.1 mV), as on run 15
+DRC, routing and LVS                   0 markers in the judged rules, 0 violations, 0 shorts, 0 opens
+=====================================  ================================================================
 
 Run 15 (release 1.1)
 --------------------

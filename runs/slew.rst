@@ -112,8 +112,12 @@ hold differences sit on port registers and their scan inputs: the shaded return'
 ``u_writeback/port_data`` (6.2 to 6.9 ps, where sign-off missed by 2.5 ps in slew attempt 2), the fill's
 ``u_fill/beat_data`` (4.2 to 4.7 ps) and ``u_reproject/rd_addr[2]/SI`` (7.0 ps). Input delays count
 from the mean clock arrival, which sign-off takes for each corner alone and the flow's session takes with
-both corners loaded. The ECO now aims at 14 ps for setup and 7 ps for hold. The hold margin cost 103
-cells in slew attempt 4 (109 hold buffers against 6 at 3 ps).
+both corners loaded. The ECO then aimed at 14 ps for setup and 7 ps for hold. The hold margin cost 103
+cells in slew attempt 4 (109 hold buffers against 6 at 3 ps). Since run 18 the ECO times on sign-off's
+extraction, with the kit's via resistances that the layout tool's extraction leaves out and a gate's
+inputs timed one by one. It then read sign-off's setup at the worst end within 0.3 ps on run 17 and
+1.3 ps on run 18 (1.2 ps at the clock gate enable), on the safe side on run 18, and aims at 10 ps
+(runs/hold_margin.rst).
 
 Results
 -------

@@ -25,11 +25,11 @@ which names the register that port budgets count from as sign-off does; resolved
 run 18's functional constraints named ``u_fill/g_entry[1].data[350]`` in place of sign-off's
 ``u_window/macro_ctx[158]``, and read setup 2.0 ps below sign-off.
 
-``make views THREADS=4`` and ``make views-check THREADS=4`` were run on run 18's final database in a
-work folder, with the scripts of commit 370fb64. Every check passed but the equivalence check, which
-found no synthesis snapshot in that folder and did not run. The views written there by the scripts of
-commit 3ad8765 had been found EQUIVALENT to the RTL. The clean build of the release repeats both
-(runs/signoff_release.rst).
+``make views`` and ``make views-check`` ran on the build that ``make signoff`` made from a clean clone
+of commit 86edcd6, the release commit, and every check passed. The same two targets had run before on
+run 18's final database in a work folder, with the same results; the files of the two builds are the
+same but for the GDS's date records, the date lines of the SPEF and SDC files, and the order of the two
+macro derate lines in the functional SDC.
 
 ==========================  ==============================================  ==================================
 view                        read by, against                                result on run 18
@@ -43,6 +43,7 @@ LEF pins and outline        our script with KLayout, against the DEF and    1,56
 netlists                    each other, instance by instance                134,602 instances alike, and
                             (``views_netlists.py``)                         150,154 taps, fill and decap cells
                                                                             in the physical one only
+netlist                     equivalence check against the RTL               EQUIVALENT
 timing model, SS and FF     open timer, the model in a wrapper against      60 ports pass at each corner,
                             the block's netlist and SPEF                    largest difference 4.55 ps at SS
                                                                             and 4.64 ps at FF
