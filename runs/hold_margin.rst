@@ -132,4 +132,7 @@ meets the 50 ps limit on that extraction, which run 15's tree missed by 0.8 ps
 at two pins. Hold at FF stays thin at +2.51 ps. The fill inputs set it, and a
 larger margin cannot raise it without breaking their setup, so it stands in
 ``signoff/pending`` with what was tried. The routed-design checks that CI runs
-(``make route-checks``) still read the layout tool's own extraction.
+(``make route-checks``) read the same extraction since commit 86edcd6, through the procedure that the
+ECO uses (``flow/open_extract.tcl``). It refuses a SPEF that leaves a loaded driver without parasitics.
+Given a SPEF cut off after 99,999 nets of run 18, it stopped with 42,554 loaded drivers unannotated. The
+reading of the platform's via resistances (``scripts/cut_resistance.tcl``) was not tried on a bad input.
