@@ -135,4 +135,6 @@ larger margin cannot raise it without breaking their setup, so it stands in
 (``make route-checks``) read the same extraction since commit 86edcd6, through the procedure that the
 ECO uses (``flow/open_extract.tcl``). It refuses a SPEF that leaves a loaded driver without parasitics.
 Given a SPEF cut off after 99,999 nets of run 18, it stopped with 42,554 loaded drivers unannotated. The
-reading of the platform's via resistances (``scripts/cut_resistance.tcl``) was not tried on a bad input.
+reading of the platform's via resistances (``scripts/cut_resistance.tcl``) stopped on an RC settings file
+without V8 and on a missing one, and read V1 to V9 as 17.2, 17.2, 17.2, 11.8, 11.8, 8.2, 8.2, 6.3 and
+6.3 ohm from the platform's own, the values of sign-off's extraction.
