@@ -83,3 +83,4 @@ Records
 * ``signoff_release.rst``: the whole sign-off runs of runs 14, 15 and 18, and the clean builds that made them.
 * ``hold_margin.rst``: runs 16 to 18, hold at FF, the extraction that the flow and sign-off read, and the
   ECO's margins on sign-off's extraction.
+* ``recovery.rst``: where the power, the cells and the wire of release 1.2 go, and the area and power recovery.
