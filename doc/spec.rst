@@ -376,9 +376,15 @@ synchronizers' own flops have an asynchronous clear, for which the kit has no
 scan flop, so they stay out of the chains.
 
 Clock gates sit behind ``clock_gate`` (an ICG cell) on pipeline stage enables,
-the fill port register, the fill buffer entries, the write transport registers
-and the bank write-data registers. Synchronizers sit
+the fill port register, the fill buffer entries, the write transport registers,
+the bank write-data registers and the clock of every macro. Synchronizers sit
 behind ``synchronizer`` and ``reset_synchronizer``.
+
+Each SRAM wrapper gates its macro's clock with the macro's chip enable (a
+register in the window and in the writeback), because the macro's Liberty
+charges its clock pin on every edge even while the chip enable is low, and the
+window reads only four of its 16 macros a cycle. A macro with its chip enable
+low does nothing and holds its read data, so the gate changes no function.
 
 Grade and clocks
 ----------------

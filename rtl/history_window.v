@@ -133,6 +133,7 @@ module history_window #(
 
     sram_64x256 u_bank0_strip0 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[0]),
         .we(macro_we[0]),
         .addr(macro_addr[5:0]),
@@ -142,6 +143,7 @@ module history_window #(
 
     sram_64x256 u_bank0_strip1 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[1]),
         .we(macro_we[1]),
         .addr(macro_addr[11:6]),
@@ -151,6 +153,7 @@ module history_window #(
 
     sram_64x256 u_bank0_strip2 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[2]),
         .we(macro_we[2]),
         .addr(macro_addr[17:12]),
@@ -160,6 +163,7 @@ module history_window #(
 
     sram_64x256 u_bank0_strip3 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[3]),
         .we(macro_we[3]),
         .addr(macro_addr[23:18]),
@@ -169,6 +173,7 @@ module history_window #(
 
     sram_64x256 u_bank1_strip0 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[4]),
         .we(macro_we[4]),
         .addr(macro_addr[29:24]),
@@ -178,6 +183,7 @@ module history_window #(
 
     sram_64x256 u_bank1_strip1 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[5]),
         .we(macro_we[5]),
         .addr(macro_addr[35:30]),
@@ -187,6 +193,7 @@ module history_window #(
 
     sram_64x256 u_bank1_strip2 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[6]),
         .we(macro_we[6]),
         .addr(macro_addr[41:36]),
@@ -196,6 +203,7 @@ module history_window #(
 
     sram_64x256 u_bank1_strip3 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[7]),
         .we(macro_we[7]),
         .addr(macro_addr[47:42]),
@@ -205,6 +213,7 @@ module history_window #(
 
     sram_64x256 u_bank2_strip0 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[8]),
         .we(macro_we[8]),
         .addr(macro_addr[53:48]),
@@ -214,6 +223,7 @@ module history_window #(
 
     sram_64x256 u_bank2_strip1 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[9]),
         .we(macro_we[9]),
         .addr(macro_addr[59:54]),
@@ -223,6 +233,7 @@ module history_window #(
 
     sram_64x256 u_bank2_strip2 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[10]),
         .we(macro_we[10]),
         .addr(macro_addr[65:60]),
@@ -232,6 +243,7 @@ module history_window #(
 
     sram_64x256 u_bank2_strip3 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[11]),
         .we(macro_we[11]),
         .addr(macro_addr[71:66]),
@@ -241,6 +253,7 @@ module history_window #(
 
     sram_64x256 u_bank3_strip0 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[12]),
         .we(macro_we[12]),
         .addr(macro_addr[77:72]),
@@ -250,6 +263,7 @@ module history_window #(
 
     sram_64x256 u_bank3_strip1 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[13]),
         .we(macro_we[13]),
         .addr(macro_addr[83:78]),
@@ -259,6 +273,7 @@ module history_window #(
 
     sram_64x256 u_bank3_strip2 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[14]),
         .we(macro_we[14]),
         .addr(macro_addr[89:84]),
@@ -268,6 +283,7 @@ module history_window #(
 
     sram_64x256 u_bank3_strip3 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(macro_ce[15]),
         .we(macro_we[15]),
         .addr(macro_addr[95:90]),

@@ -1,6 +1,7 @@
 // Writeback macro, 256 words of 128 bits
 module sram_256x128 (
     input  wire         clk,
+    input  wire         test_mode,
     input  wire         ce,
     input  wire         we,
     input  wire [7:0]   addr,
@@ -8,8 +9,18 @@ module sram_256x128 (
     output wire [127:0] rdata
 );
 
-    fakeram_256x128 u_macro (
+    // The macro clock is gated by ce, because the macro's clock pin draws energy on every edge, even with ce low.
+    wire macro_clk;
+
+    clock_gate u_gate (
         .clk(clk),
+        .enable(ce),
+        .test_enable(test_mode),
+        .gated_clk(macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+        .clk(macro_clk),
         .ce_in(ce),
         .we_in(we),
         .addr_in(addr),

@@ -148,6 +148,7 @@ module writeback (
 
     sram_256x128 u_depth0 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(depth_ce[0]),
         .we(depth_we[0]),
         .addr(address0),
@@ -157,6 +158,7 @@ module writeback (
 
     sram_256x128 u_depth1 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(depth_ce[1]),
         .we(depth_we[1]),
         .addr(address1),
@@ -166,6 +168,7 @@ module writeback (
 
     sram_256x128 u_color0 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(color_ce[0]),
         .we(color_we[0]),
         .addr(address0),
@@ -175,6 +178,7 @@ module writeback (
 
     sram_256x128 u_color1 (
         .clk(clk),
+        .test_mode(test_mode),
         .ce(color_ce[1]),
         .we(color_we[1]),
         .addr(address1),
