@@ -71,23 +71,26 @@ proc clock_net_before {inst latest} {
     return $net
 }
 
-# Each macro clock pin gets a buffer of its own at the pin. The macros that share a source hang on a group
-# buffer at the middle of their pins, fed by a feeder at the driver of the deepest clock net that arrives at
-# least 85 ps at FF before the earliest launch register of the macro, found on the path to its chip-enable
-# register. The three buffers take about 45 ps, so the macro is clocked about 40 ps ahead of every register
-# that launches into it, which gives its 50 ps input hold without a hold buffer on each of thousands of
-# pins. Feeder and group buffer keep the long wire to the macros off the tree's own nets.
+# Each macro's clock gate is placed at the macro's clock pin and drives it through a buffer. The gates of
+# the macros that share a source hang on a group buffer at the middle of their pins, fed by a feeder at the
+# driver of the deepest clock net that arrives at least 105 ps at FF before the earliest launch register of
+# the macro, found on the path to its chip-enable register. Feeder, group buffer, gate and pin buffer take
+# about 65 ps, so the macro is clocked about 40 ps ahead of every register that launches into it, which
+# gives its 50 ps input hold without a hold buffer on each of thousands of pins. Feeder and group buffer keep
+# the long wire to the macros off the tree's own nets.
+set lead 105.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set feeds {}
-dict for {name original} $macro_clocks {
+dict for {name clocking} $macro_clocks {
+    lassign $clocking gate original
     set macro [$block findInst $name]
     set register [launch_register [$macro findITerm ce_in]]
     set earliest [launch_arrival $macro]
     if {$register eq "NULL"} {
         set source [$block findNet $original]
     } else {
-        set source [clock_net_before $register [expr {$earliest - 85.0}]]
+        set source [clock_net_before $register [expr {$earliest - $lead}]]
     }
     puts [format "Macro clocks: %s from %s, launch registers from %.1f ps at FF" $name [$source getName] $earliest]
     # One group buffer serves the macros of one source in one bank, or in one unit outside the window. A
@@ -153,7 +156,18 @@ dict for {key macros} $feeds {
             set x [expr {double([$box xMin]) / $micron - 3.0}]
         }
         set y [expr {double([$box yMax]) / $micron - 1.5}]
-        [$macro findITerm clk] connect [new_clock_buffer BUFx12f_ASAP7_75t_L macro_clock_$index $x $y $group]
+        # The gate stands at the pin and drives the macro through a buffer of its own. It is sized up from the
+        # RTL's x1, because the legalizer can set it 10 um or more from that buffer in the crowded channel.
+        set gate [$block findInst [lindex [dict get $macro_clocks [$macro getName]] 0]]
+        $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+        $gate setLocation [expr {round($x * $micron)}] [expr {round(($y - 1.0) * $micron)}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $group
+        set pin [$macro findITerm clk]
+        set gated [$pin getNet]
+        $pin disconnect
+        $pin connect [new_clock_buffer BUFx12f_ASAP7_75t_L macro_clock_$index $x $y $gated]
+        $gate setDoNotTouch 1
         incr index
     }
 }

@@ -1,20 +1,29 @@
-# Macro clock pins come off the clock before the tree is built, and go back on an earlier level of it
-# afterwards (clock_repair.tcl). The tree builder would otherwise balance them with the registers, and every
-# macro input would need hold buffers for its 50 ps hold.
+# Each macro's clock gate comes off the clock before the tree is built, and goes back on an earlier level of
+# it afterwards (clock_repair.tcl). The tree builder would otherwise balance the macros with the registers,
+# and every macro input would need hold buffers for its 50 ps hold.
 
 global macro_clocks
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {fakeram7_64x256 fakeram_256x128}} continue
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] eq "NULL"} {
-        error "clock_tree.tcl: [$inst getName] has no clock"
+    set net [[$inst findITerm clk] getNet]
+    set gate NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
     }
-    dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+    if {$gate eq "NULL" || [llength [$net getITerms]] != 2} {
+        error "clock_tree.tcl: [$inst getName] is not clocked by a clock gate of its own"
+    }
+    set pin [$gate findITerm CLK]
+    dict set macro_clocks [$inst getName] [list [$gate getName] [[$pin getNet] getName]]
     $pin disconnect
 }
-puts "Clock tree: [dict size $macro_clocks] macro clock pins held off the tree"
+puts "Clock tree: [dict size $macro_clocks] macro clock gates held off the tree"
 
 # Clock wires are estimated on M5, not at the platform's default of 51 ohm/um. The leaves aim under the
 # 50 ps limit, and the skew bound keeps the port registers within sign-off's 30 ps.
