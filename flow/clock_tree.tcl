@@ -28,4 +28,10 @@ puts "Clock tree: [dict size $macro_clocks] macro clock gates held off the tree"
 # Clock wires are estimated on M5, not at the platform's default of 51 ohm/um. The leaves aim under the
 # 50 ps limit, and the skew bound keeps the port registers within sign-off's 30 ps.
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_slew 40 -max_skew 30]
+
+# The tree is built of SLVT buffers. Left to choose, the builder took RVT buffers on the RTL with the
+# register copies, and the tree came out 516 to 533 ps deep at SS, against 309 to 330 ps with this list.
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_slew 40 -max_skew 30 \
+    -buf_list $tree_buffers]
