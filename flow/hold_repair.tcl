@@ -8,8 +8,11 @@ set ::hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 # options of the hold pass, set by the stage
 set ::hold_repair_options {}
 
+# Setup repair runs without its buffering pass, which rebuilt the buffer trees of nets on paths that met
+# too. On run 18's placement it inserted 18,720 buffers after the tree and ended at -26.2 ps, while without
+# it 8,885 went in, where nets had to be split, and it ended at -11.2 ps.
 proc repair_setup_then_hold {} {
-    stock_repair_timing -setup
+    stock_repair_timing -setup -skip_buffering
     unset_dont_use [get_lib_cells $::hold_delay_cells]
     stock_repair_timing -hold {*}$::hold_repair_options
     set_dont_use [get_lib_cells $::hold_delay_cells]
