@@ -366,8 +366,12 @@ clock domains and never ends on a synchronizer's first stage. The chain count
 ``SCAN_CHAINS`` is fixed in the RTL from the first synthesis so that each chain
 holds at most 450 flops, leaving 10% spare. Chains are stitched by placement
 after the first global placement, and shared out again by clock leaf after the
-tree is built, so that few links join two leaves. ``scan_en`` and ``test_mode``
-are buffered by the slew and load repair, and ``test_mode`` again on the
+tree is built, so that few links join two leaves. ``scan_en`` is held by case
+analysis in both sign-off modes, so only the slew and load limits bind it. It
+gets a placed tree right after the chains are stitched (``flow/enable_tree.tcl``):
+leaf buffers of up to 48 scan enables within 70 um, up to eight buffers a level
+above, each sized until its pins see 70 ps on estimated wires, and kept from later
+repair. ``test_mode`` is buffered by the slew and load repair, and again on the
 extracted wires after routing, because the timer gives a net held by case
 analysis no transition.
 ``test_mode`` bypasses the reset synchronizers (the reset ports then drive the

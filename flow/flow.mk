@@ -13,7 +13,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_PARAMETER_FILE) $(SYNTH_SCRIPTS) constraints
     constraints/tru_func.sdc constraints/tru_synth.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/layers.tcl \
     flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/port_registers.tcl flow/scan_stitch.tcl flow/design_repair.tcl
+PLACE_SCRIPTS = flow/port_registers.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/design_repair.tcl
 CTS_SCRIPTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_figures.tcl flow/scan_reorder.tcl \
     flow/hold_repair.tcl
 GRT_SCRIPTS = flow/layers.tcl flow/route_prepare.tcl flow/hold_repair.tcl flow/design_repair.tcl

@@ -273,3 +273,6 @@ dict for {first next} $follower {
     puts "  [$first getName] -> [$next getName]"
 }
 
+# scan_en buffer tree (flow/enable_tree.tcl)
+source $::env(BLOCK_FLOW)/enable_tree.tcl
+static_tree scan_en
