@@ -128,7 +128,9 @@ dict for {key macros} $feeds {
     }
     set feed_x [expr {double([$box xMin]) / $micron}]
     set feed_y [expr {double([$box yMax]) / $micron}]
-    set feed [new_clock_buffer BUFx16f_ASAP7_75t_L macro_feed_$feeder $feed_x $feed_y $net]
+    # Feeder and relay are BUFx24. With BUFx16f, run 19's 108 um from the writeback's feeder to its relay
+    # reached 50.4 ps at SS.
+    set feed [new_clock_buffer BUFx24_ASAP7_75t_L macro_feed_$feeder $feed_x $feed_y $net]
     set xs 0.0
     set ys 0.0
     foreach macro $macros {
@@ -142,7 +144,7 @@ dict for {key macros} $feeds {
     # A long way from feeder to group takes a relay at its middle. The 107 um wire to macro_group_1 of run 12
     # reached 63.5 ps of slew at SS once routed.
     if {abs($group_x - $feed_x) + abs($group_y - $feed_y) > $relay_um} {
-        set feed [new_clock_buffer BUFx16f_ASAP7_75t_L macro_relay_$feeder \
+        set feed [new_clock_buffer BUFx24_ASAP7_75t_L macro_relay_$feeder \
             [expr {($feed_x + $group_x) / 2}] [expr {($feed_y + $group_y) / 2}] $feed]
         incr relays
     }
