@@ -56,6 +56,7 @@ proc report_slew {when} {
         }
     }
     puts [format "ECO %s: %d data pins over the slew limit, worst %.1f ps at %s" $when $count $worst $worst_pin]
+    return $count
 }
 
 # Shorts that the router left
@@ -355,7 +356,8 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
 # Routing the touched nets again takes back a few ps of what the repair gained. A round that leaves setup or
-# hold under 3 ps on the extraction is followed by another, up to four rounds.
+# hold under 3 ps on the extraction, or a data pin over the slew limit, is followed by another, up to four
+# rounds. Run 20 stopped after one round with setup and hold met and two pins at up to 129.6 ps.
 for {set round 1} {$round <= 4} {incr round} {
     eco_round $round
     set setup [worst_slack -max -corner slow]
@@ -363,7 +365,8 @@ for {set round 1} {$round <= 4} {incr round} {
     puts [format "ECO round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
     report_checks -path_delay max -corner slow -group_path_count 3 -format end
     report_checks -path_delay min -corner fast -group_path_count 3 -format end
-    if {$setup >= 3.0 && $hold >= 3.0} break
+    set slew_pins [report_slew "round $round"]
+    if {$setup >= 3.0 && $hold >= 3.0 && $slew_pins == 0} break
 }
 report_slack after
 report_slew after
