@@ -197,11 +197,83 @@ foreach clock [lsort -unique $chain_clock] {
                 set filled 0
             }
             set chain [lindex $members $slot]
-            lset orders $chain [concat [lindex $orders $chain] $unit]
+            dict lappend chain_order $chain $unit
             incr filled [llength $unit]
         }
     }
 }
+
+# Ends of each chain
+# The first and the last flop of a chain sit on a port path (scan_in and scan_out), where sign-off holds
+# every register within 5% of the period of the mean clock arrival. A flop deep in a gated branch can
+# drift past that once the routed ECO strengthens its branch (run 19: a scan_out flop 58 ps late at SS).
+# Each chain therefore starts and ends on a single flop of an ungated leaf whose arrival is nearest the
+# mean of its clock.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {inst} {
+    set name "[$inst getName]/CLK"
+    get_property [get_pins [regsub -all {([][*?\\])} $name {\\\1}]] arrival_max_rise
+}
+proc gated {net} {
+    global gated_net
+    if {[dict exists $gated_net $net]} {
+        return [dict get $gated_net $net]
+    }
+    set from [driver_iterm $net]
+    if {$from eq "NULL"} {
+        set result 0
+    } elseif {[string match ICG* [[[$from getInst] getMaster] getName]]} {
+        set result 1
+    } else {
+        set input [[$from getInst] findITerm A]
+        set result [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [gated [$input getNet]]}]
+    }
+    dict set gated_net $net $result
+    return $result
+}
+set ::gated_net {}
+set sums {}
+set counts {}
+dict for {chain units} $chain_order {
+    set clock [lindex $chain_clock $chain]
+    foreach inst [concat {*}$units] {
+        dict incr counts $clock
+        dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + [clock_arrival $inst]}]
+    }
+}
+set moved_ends 0
+set worst_end 0.0
+dict for {chain units} $chain_order {
+    set clock [lindex $chain_clock $chain]
+    set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+    set ranked {}
+    foreach unit $units {
+        if {[llength $unit] != 1} continue
+        set inst [lindex $unit 0]
+        set offset [expr {abs([clock_arrival $inst] - $mean)}]
+        if {[gated [[$inst findITerm CLK] getNet]]} {
+            set offset [expr {$offset + 1000.0}]
+        }
+        lappend ranked [list $offset $unit]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    if {[llength $ranked] >= 2} {
+        set first [lindex $ranked 0 1]
+        set last [lindex $ranked 1 1]
+        set worst_end [expr {max($worst_end, [lindex $ranked 1 0])}]
+        set middle {}
+        foreach unit $units {
+            if {$unit ne $first && $unit ne $last} {
+                lappend middle $unit
+            }
+        }
+        set units [concat [list $first] $middle [list $last]]
+        incr moved_ends
+    }
+    lset orders $chain [concat {*}$units]
+}
+puts [format "Scan reorder: ends of %d chains on ungated leaves, at most %.1f ps from the mean" $moved_ends $worst_end]
 
 # stitch again
 set moved 0
