@@ -73,6 +73,16 @@ if {[info exists ::env(CHECK_MODE)]} {
         report_checks -path_delay $delay -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
             > $report_dir/paths_${mode}_${corner}_$delay.txt
     }
+    # worst setup path from a flop to a flop, which the groups above can hide behind a port path
+    set flop_ends [find_timing_paths -path_delay max -from [all_registers -edge_triggered -clock_pins] \
+        -to [all_registers -edge_triggered -data_pins] -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $flop_ends]} {
+        set end [lindex $flop_ends 0]
+        puts $result [list registers [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]]]
+    } else {
+        puts $result [list registers none]
+    }
     puts $result [list parasitics $parasitics]
     close $result
     exit 0
@@ -116,6 +126,19 @@ foreach session [run_sessions $script $modes $corners $report_dir] {
                 lassign $record - delay count
                 if {$count == 0} {
                     lappend lines "$mode $corner: no [expr {$delay eq "max" ? "setup" : "hold"}] path found"
+                    set failed 1
+                }
+            }
+            registers {
+                lassign $record - slack start stop
+                if {![string is double -strict $slack]} {
+                    lappend lines "$mode $corner: no path from a flop to a flop found"
+                    set failed 1
+                    continue
+                }
+                lappend lines [format "%-6s %-3s %-5s %-10s %-16s %9.1f ps  %s from %s" $mode $corner setup flops \
+                    "flop to flop" $slack $stop $start]
+                if {$slack < 0} {
                     set failed 1
                 }
             }
