@@ -407,13 +407,16 @@ run at 100 MHz and every port has 4 ns.
 
 The macro inputs need 50 ps of hold at every corner. The macros' clock pins are
 clocked earlier than their launch registers (the address, enable and write-data
-registers of stages 5 and 14). The layout takes the macro clock pins off the
-tree before it is built and hangs each bank's macros, through a group buffer,
-on the deepest clock net that arrives at least 85 ps before the earliest of
-their launch registers at FF. The early edge is charged to the short
-register-to-macro setup path. On run 5 this took FF hold on the 4,776 macro
-inputs from -40.7 ps to +12.6 ps before routing, and the read data's hold into
-the capture registers is checked like any other path.
+registers of stages 5 and 14). The layout takes each macro's clock gate off the
+tree before it is built, places it at the macro's clock pin with a buffer to the
+pin, and hangs each bank's gates, through a group buffer, on the deepest clock
+net that arrives at least 105 ps before the earliest of their launch registers
+at FF. Feeder, group buffer, gate and pin buffer take about 65 ps, so the macro
+is clocked about 40 ps ahead of its launch registers. The early edge is charged
+to the short register-to-macro setup path, and to the chip enable's path into
+the gate. On run 5 this took FF hold on the 4,776 macro inputs from -40.7 ps to
++12.6 ps before routing, and the read data's hold into the capture registers is
+checked like any other path.
 
 Clock tree
 ----------
@@ -421,7 +424,10 @@ Clock tree
 ``gpu_clk`` enters near the middle of the south edge, and the tree builder
 builds one balanced tree from that pin over every register and clock gate, its
 leaves aimed at 40 ps of slew and its skew bound at 30 ps, the port registers'
-budget (``flow/clock_tree.tcl``). Its wires are estimated on M5. Before global
+budget (``flow/clock_tree.tcl``). Its wires are estimated on M5, and it is built
+of SLVT buffers from BUFx4f to BUFx16f. Left to choose its cells, the builder
+took RVT buffers for some netlists and the tree came out 516 to 533 ps deep
+instead of about 320 ps (run record Area and power recovery). Before global
 routing every net of the tree that drives another tree cell, the nets into
 clock gates included, is held to M6 and M7 by name (``flow/route_prepare.tcl``).
 The macros hang on their own feeders, as above, and a feeder wire longer than
@@ -436,7 +442,8 @@ net above the leaves on M6 and M7 and 50 ps of slew at every tree pin at aged
 SS, and the builder's tree, finished on the routed layout as below, meets both.
 It therefore replaces the placed trunk.
 
-The insertion delay, 321 to 340 ps at SS by the builder's own figure, is set by
+The insertion delay, 295 to 319 ps at SS by the builder's own figure on run 20
+(321 to 340 ps on run 18 with the builder's own choice of cells), is set by
 the clock gates whose registers spread over most of the die. The 16 fill-entry
 gates clock 520 registers each over about 220 x 194 um, the crossbar's carry
 gate 1,486 and the window's footprint stage gate 1,248. Each of these gates is
@@ -460,9 +467,10 @@ and M7 with the tree's rule. The 3 ps under the limit cover the nets routed
 again. Because a faster branch moves the mean register arrival, the
 constraints are read again after each change, so that the port budgets follow
 the tree as it stands, and hold repair in the ECO keeps 10 ps of setup. On run
-18 this made 50 tree cells stronger and added 10 buffers, and the worst tree
-pin is 48.1 ps at SS (run records Clock tree slew and latency, and Hold margin
-at FF).
+20 this made 62 tree cells stronger and added 10 buffers, and the worst tree
+pin is 47.3 ps at SS (run records Clock tree slew and latency, Hold margin at
+FF, and Area and power recovery). A round also follows while a data pin is over
+the slew limit.
 
 RTL freeze
 ----------
@@ -477,8 +485,15 @@ Copies of three wide select registers, one for each slice of the data they
 drive, were tried after the freeze (run record Register copies for wide
 selects). They shortened the buffer trees behind the selects, but together with
 the final power grid the tree builder put 480 to 570 ps of insertion delay on
-``gpu_clk`` in three runs, against 320 to 340 ps without them, and setup failed
-by 54 to 78 ps after the ECO. The RTL therefore stays as frozen.
+``gpu_clk`` in three runs, against 320 to 340 ps without them. The cause was
+the builder's choice of RVT buffers for that netlist. With the buffer list
+given, the copies gave the normal tree, but no fewer cells and no better slack
+than the frozen selects, so they stay out of the RTL (run record Area and power
+recovery).
+
+The clock gate in each SRAM wrapper was added after the freeze (section Scan
+and clock gates), for the macros' clock power, which the run record Area and
+power recovery measured.
 
 Floorplan
 ---------

@@ -28,6 +28,8 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 16     ECO, routed and filled  +0.2 ps    0         +4.6 ps    12          (f)   (f)        (f)             5f6278b90adc
 17     ECO, routed and filled  -3.3 ps    (f)       +1.0 ps    12          (f)   (f)        (f)             5f6278b90adc
 18     ECO, routed and filled  +1.9 ps    0         +2.2 ps    12          0     134,582    52,081 um2 70%  5f6278b90adc
+19     ECO, routed and filled  +2.0 ps    0         +7.1 ps    98          0     123,741    51,193 um2 69%  49c1736d3f02
+20     ECO, routed and filled  +5.7 ps    0         +7.1 ps    96          0     124,280    51,349 um2 69%  49c1736d3f02
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -60,6 +62,13 @@ extraction with the kit's via resistances, as sign-off does, so the setup and ho
 read on sign-off's extraction, while those of earlier runs are read on the layout tool's. Run 18 is the
 layout of release 1.2. Sign-off's slack check read setup +4.29, -3.52 and +3.12 ps and hold +2.05, -0.40
 and +2.51 ps on runs 16, 17 and 18.
+
+Runs 19 and 20 are the area and power recovery (``recovery.rst``): the macros' clock gates in the RTL, an
+SLVT clock tree, setup repair without its buffering pass and a placed ``scan_en`` tree, and for run 20 the
+chain ends near the mean clock arrival, stronger macro clock feeders and an ECO round that waits for data
+slew. Their setup and hold are the routed ECO's reading on sign-off's extraction, and their cells those of
+the whole sign-off run on each. Run 20 is the layout of release 1.3. Sign-off's slack check read setup
++1.1 and +6.9 ps and hold +7.1 and +6.5 ps on runs 19 and 20.
 
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.

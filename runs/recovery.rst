@@ -414,8 +414,298 @@ What the tables point at
 * The 7,942 hold cells are many but cost 0.90 mW, and 1,558 of them sit between the fill, quad and shade
   ports and their registers.
 
-What was not measured
----------------------
+Where the setup repair after the tree comes from
+------------------------------------------------
+
+We read run 18's paths right after the tree, before any repair, by the layout tool's report of each
+failing register bus, which splits a path's time into logic, buffers, wire and clock skew (setup at SS,
+estimated wires). The worst buses:
+
+===================================================  ======  =========  ======  =======  =====  =====
+end bus, from                                        slack   TNS        skew    buffers  wire   logic
+===================================================  ======  =========  ======  =======  =====  =====
+``u_fill/even_word``, from ``select_even``           -674.1  -123.0 ns  -44.8   951.3    146.7  139.0
+``u_fill/odd_word``, from ``select_odd``             -635.4  -111.4 ns  -34.6   875.5    132.5  186.5
+``u_crossbar/tap_records``, from ``carry_select``    -252.0  -40.3 ns   -60.3   558.9    68.9   156.9
+``g_lane[2].u_filter/row_bottom``, from ``tap_ctx``  -459.5  -14.2 ns   -65.8   512.5    49.2   464.4
+``u_writeback/drain_data``, from ``skid_select``     -220.2  -11.3 ns   -39.1   681.3    47.0   67.0
+``u_reproject/u_config_bank0_gate`` enable           -403.1  -0.4 ns    -161.7  73.5     392.2  64.4
+``u_fill/g_entry[14].u_gate`` enable                 -357.0  -0.4 ns    -232.3  0.0      298.8  319.0
+===================================================  ======  =========  ======  =======  =====  =====
+
+Times are in ps. The skew column is the capture clock's arrival less the launch clock's, the grade's
+derate on the branches that the two do not share included. The 101 failing buses sum to -430.3 ns.
+
+Most of the loss is the buffer chains that slew repair grew at placement on the wide selects, not the
+tree. The fill buffer's selects alone, 1,009 failing ends through 15 or 16 buffers each, make 234 ns of
+the 430 ns, and the register paths lose 35 to 70 ps to skew and derate. The clock gates' enables are
+where the tree costs most (160 to 230 ps of skew, because a gate is reached 200 to 240 ps before its
+registers), but they are few ends. The setup repair then rebuilt the buffer trees of whole nets, on paths
+that met as well, which is where the 18,000 to 26,000 buffers of every run came from. Its buffering pass
+is what we cut. The gates' enables were left as they are. Paths before the tree were not read again.
+
+Changes
+-------
+
+Each change below names the rows of the tables above that it aims at. The trials on the clock tree step
+that led to them are in the next section, and their figures are read at the end of that step, before
+global routing.
+
+Macro clock gates (RTL, ``sram_64x256`` and ``sram_256x128``)
+  Aimed at the macro clock pins, 72.60 mW. Each wrapper gates its macro's clock with the registered chip
+  enable that already drives ``ce_in``, and ``test_mode`` opens the gate. The layout takes each gate off the
+  tree in place of the macro's clock pin, places it at the pin with a BUFx12f to the pin, and hangs it on
+  the early feeder as before, chosen 105 ps ahead of the launch registers at FF instead of 85 ps to pay
+  for the gate (``flow/clock_tree.tcl``, ``flow/clock_repair.tcl``). The gate is sized from the RTL's ICGx1
+  to ICGx3, because the legalizer set one gate 11 um from its pin buffer in the crowded channel and the
+  ICGx1 drove that wire at 68 ps. Feeders and relays are BUFx24, because run 19's 108 um from the
+  writeback's feeder to its relay reached 50.4 ps at SS with BUFx16f.
+
+SLVT clock tree (``flow/clock_tree.tcl``)
+  Aimed at the cause of the register copies' deep tree (``buffering.rst``) and at the insertion delay. The
+  tree builder picks its own cells unless given a list, and on the placement of the RTL with the copies it
+  built the whole tree of RVT buffers (3,354 of them, 516 to 533 ps at SS, and ``reg_clk`` 118 ps against
+  76 ps). Run 18's tree was SLVT and LVT. With the list given, that placement gives 309 to 330 ps in SLVT
+  and 383 to 397 ps in LVT. The tree is now built of SLVT buffers from BUFx4f to BUFx16f.
+
+Setup repair without its buffering pass (``flow/hold_repair.tcl``)
+  Aimed at the ``rebuffer*`` row, 20,199 cells after the tree. The repair's buffering pass rebuilt the
+  buffer trees of whole nets, on paths that met as well as on those that failed. Without it the repair
+  still splits nets where it must, and ends with better slack.
+
+``scan_en`` tree (``flow/enable_tree.tcl``)
+  Aimed at the 3,314 buffers on ``scan_en``. Both sign-off modes hold ``scan_en`` by case analysis, so only
+  its slew and load bind. A placed tree of leaves of up to 48 pins within 70 um, with up to eight buffers
+  a level above, takes 1,222 buffers in six levels and is kept from later repair.
+
+Chain ends (``flow/scan_reorder.tcl``)
+  Not aimed at a row: run 19 failed sign-off's port skew on the last flop of chain 18
+  (``u_fill/even_word[333]``, which drives ``scan_out[18]``), 58.3 ps from the mean arrival at SS against
+  37.0 ps. The routed ECO had put two slew buffers in series on its gated branch. Each chain now starts and
+  ends on a single flop of an ungated leaf whose arrival is nearest the mean of its clock.
+
+The register copies of ``buffering.rst`` were not taken into the RTL. With the SLVT tree they gave the
+normal tree, but no fewer cells and no better slack than the frozen selects (trials below).
+
+Trials on the clock tree step
+-----------------------------
+
+Each trial starts from a saved placement and runs the clock tree step with its repairs, or, where the
+setting acts on placement, placement too. Cells are counted as sign-off counts them, without taps, end
+caps, fill and macros. Latency is the tree builder's range at SS, and setup and hold are the flow's
+figures at the end of the step (setup at SS on estimated wires, TNS in ps). Run 18's own step is the first
+row.
+
+==========================================  ==========  ============  =========  ========  ==========
+trial                                       cells       tree latency  setup WNS  TNS       hold cells
+==========================================  ==========  ============  =========  ========  ==========
+run 18 as built                             132,808     321-340 ps    -48.6 ps   -588      7,076
+run 18, SLVT tree                           130,527     303-329 ps    -26.2 ps   -682      6,048
+run 18, LVT tree                            134,911     419-433 ps    -82.3 ps   -12,790   9,967
+run 18, SLVT tree, no buffering pass        122,922     303-329 ps    -11.2 ps   -27       6,285
+copies, builder's choice (all RVT)          141,141     516-533 ps    -110.3 ps  -54,725   15,117
+copies, LVT tree                            133,076     383-397 ps    -58.4 ps   -3,815    7,839
+copies, SLVT tree                           132,340     309-330 ps    -37.4 ps   -1,666    6,126
+copies, SLVT, no buffering pass             123,638     309-330 ps    -17.3 ps   -39       6,263
+copies, SLVT, no buffering, price 0.2       123,470     309-330 ps    -26.0 ps   -54       6,283
+copies, SLVT, price 0.2 (buffering on)      130,938     309-330 ps    -22.8 ps   -310      6,081
+copies, gates, SLVT, no buffering (k1)      124,771     317-332 ps    -65.3 ps   -3,971    8,004
+run 19 (gates, SLVT, no buffering, tree)    122,700     295-319 ps    -35.9 ps   -414      5,900
+run 19, setup moves without buffering       121,366     295-319 ps    -35.0 ps   -72       5,944
+run 19, placement density 0.66              119,965     284-309 ps    -10.5 ps   -11       7,055
+m4 (see below)                              116,906     298-322 ps    -38.9 ps   -867      5,360
+m4, density 0.66                            118,079     302-328 ps    -9.5 ps    -28       5,985
+m4, density 0.72                            119,138     323-339 ps    -11.7 ps   -35       6,796
+m4 at placement only                        122,441     323-338 ps    -55.8 ps   -5,041    6,615
+m4, tree leaves at 45 ps                    119,672     294-317 ps    -30.8 ps   -84       6,624
+m4, full buffer choice                      117,555     295-319 ps    -13.4 ps   -27       5,064
+m4, price 0.5                               117,051     298-322 ps    -34.8 ps   -84       5,336
+run 19, full buffer choice                  121,929     293-316 ps    -12.7 ps   -29       5,562
+run 19, tree cells 60 um apart at most      124,014     323-339 ps    -31.1 ps   -96       6,923
+run 19, tree cells 90 um apart at most      124,388     340-359 ps    -30.7 ps   -98       7,570
+run 19, tree leaves at 36 ps                126,295     317-331 ps    -21.6 ps   -84       7,478
+run 19, clock nets aimed at 42 ps           121,821     304-328 ps    -32.3 ps   -75       6,609
+==========================================  ==========  ============  =========  ========  ==========
+
+"m4" is run 19 with setup moves without buffering and signal wires estimated on M4. "No buffering pass"
+is setup repair with ``-skip_buffering``, "setup moves without buffering" gives it only
+sizing, pin swaps, Vt swaps, rebuilt logic and buffer removal, "price" is the repair's area price of 1% of
+the period (``set_opt_config -area_per_period``, default 1.2), "full buffer choice" lets slew and setup
+repair choose among all buffers (``-disable_buffer_pruning``), and "M4" estimates signal wires on M4
+(20.3 ohm/um) instead of the platform's 32.3 ohm/um.
+
+Two repair settings did not help on run 18's placement and are not in the table: a repair that gives
+slack beyond the target for area (``-spend_slack``) inserted 24,780 buffers against 24,150 and ended at
+-34.1 ps, and power recovery after the repair changed nothing, because it acts only once setup is met.
+A repair limited to a few cells at a time (``-few_cells``) left setup at -449 ps on the copies'
+placement and at -634 ps on run 18's.
+
+The SLVT tree and the repair without its buffering pass took 10,000 cells off the step and improved its
+slack, and the copies took none. The M4 estimate took another 5,800 cells off the step, but its runs did not
+close in the routed ECO: run 19 with M4 and both the placement and the tree step on it ended the ECO at
+-1.0 ps setup and -9.8 ps hold after four rounds, the hold repair padding scan links in the window's
+capture registers (``g_capture[*].word``) that the next round's routes undid, and with the full buffer
+choice added it read -1.4 ps and -7.1 ps after its first round. With M4 at placement alone the step lost
+most of the gain and the layout ended at 128,595 cells. Run 19's configuration without M4 closes in the
+ECO. A higher placement density cut cells with the platform's estimate (119,965 at 0.66) but not with M4,
+and it raised global-route overflow (172 tracks at 0.66 with M4).
+
+Runs 19 and 20
+--------------
+
+Run 19 is the first layout with the macro clock gates, the SLVT tree, the repair without its buffering
+pass and the ``scan_en`` tree. The whole sign-off ran on it and failed two checks: the record, whose
+figures had moved, and port skew, at the last flop of chain 18 (58.3 ps from the mean arrival at SS
+against 37.0 ps, above). Its other figures: 123,741 cells, 126.3 mW, setup +1.1 ps at SS, hold +7.1 ps
+at FF. Our clock tree check read 50.4 ps at the writeback feeder's relay. Run 20 adds the chain ends, the
+BUFx24 feeders and relays, and the ECO round that waits for data slew. It is the layout of release 1.3.
+
+=========================================  ==============  ==============  ==============
+figure                                     run 18          run 19          run 20
+=========================================  ==============  ==============  ==============
+sign-off verdict                           PASS            FAIL (clocks)   PASS
+logic cells (sign-off's count)             134,582         123,741         124,280
+cell area                                  21,273 um2      20,677 um2      20,834 um2
+power at the workload, TT                  175.3 mW        126.3 mW        127.9 mW
+macro power (Liberty and fixed figure)     103.8 mW        56.0 mW         56.0 mW
+clock network power                        13.2 mW         13.2 mW         13.4 mW
+setup at SS (sign-off)                     +3.1 ps         +1.1 ps         +6.9 ps
+hold at FF (sign-off)                      +2.5 ps         +7.1 ps         +6.5 ps
+port register skew at SS                   19.2 ps         58.3 ps         26.2 ps
+mean gpu_clk arrival at SS, FF             334.5, 212.3    312.2, 198.6    314.3, 200.1 ps
+tree builder's latency at SS               321-340 ps      295-319 ps      295-319 ps
+static IR drop                             1.87%           2.73%           2.15%
+routed wire                                1.479 m         1.467 m         1.472 m
+global-route overflow                      12 tracks       98 tracks       96 tracks
+=========================================  ==============  ==============  ==============
+
+Against release 1.2, run 20 takes 47.4 mW (27%) less power and has 10,302 (7.7%) fewer logic cells, with
+more setup and hold slack. The macros' clock pins fell from 72.60 to 24.79 mW. The 124,280 cells miss
+the 115,000 that the release aimed at. What is left of the layout's cells is the slew repair at placement
+(15,963 ``load_slew*``, 36% of the routed wire on their nets), the setup repair (9,780 ``rebuffer*`` and
+2,488 rebuilt cones after the tree) and 7,485 hold cells, 1,141 of them on the ``fill_data`` inputs. The
+trials above that cut further (the M4 estimate) did not close in the routed ECO.
+
+Global-route overflow rose from 12 tracks on run 18 to 96 on run 20. Most of it is in the top rows over
+bank 0's macro column, where the fill buffer, the quad input registers and the writeback's port registers
+in the west strip reach channel A on M6 (64 nets from ``u_reproject/input_quad`` to ``sample_fields``, 45
+from ``u_fill/beat_data`` to the entries and 30 from ``u_writeback/port_data``), and at the south end of
+channel B as before. The router finishes with no fault. The count is very sensitive to the placement: the
+same netlist and scripts at placement densities 0.56, 0.60, 0.62, 0.63, 0.64, 0.65, 0.66 and 0.67 ended
+global routing at 74, 96, 175, 25, 140, 14, 217 and 161 tracks, and the densities with the fewest tracks
+did not close hold at the fill inputs or setup in the routed ECO (0.65: hold -2.0 ps at
+``u_fill/beat_data[436]``, 0.63: setup -6.8 ps). It stays open, and worse than on release 1.2.
+
+Release 1.3 (run 20) breakdown
+------------------------------
+
+Printed by ``scripts/recovery_breakdown.py`` with the command above, on the build of run 20 and its whole
+sign-off run (the run that wrote ``runs/signoff.csv``). Three of its tables are shown.
+
+===============================  =======  ======  ===============  ======
+group                            cells    mW      of it switching  share
+===============================  =======  ======  ===============  ======
+macros (20), Liberty             20       28.01   0.53             21.9%
+macros, fixed figure                      28.00                    21.9%
+gpu_clk tree, level 1            1        0.02    0.01             0.0%
+gpu_clk tree, level 2            1        0.03    0.02             0.0%
+gpu_clk tree, level 3            3        0.09    0.05             0.1%
+gpu_clk tree, level 4            7        0.13    0.06             0.1%
+gpu_clk tree, level 5            8        0.17    0.09             0.1%
+gpu_clk tree, level 6            19       0.24    0.11             0.2%
+gpu_clk tree, level 7            56       0.41    0.22             0.3%
+gpu_clk tree, level 8            141      0.70    0.35             0.5%
+gpu_clk tree, level 9            190      1.17    0.69             0.9%
+gpu_clk tree, level 10           561      3.25    2.01             2.5%
+gpu_clk tree, level 11           1,143    3.46    2.18             2.7%
+gpu_clk tree, level 12           393      1.73    1.05             1.4%
+gpu_clk tree, level 13           128      0.87    0.58             0.7%
+gpu_clk tree, level 14           22       0.20    0.12             0.2%
+gpu_clk tree, level 15           11       0.12    0.09             0.1%
+reg_clk tree                     11       0.02    0.00             0.0%
+macro clock buffers              39       0.58    0.27             0.5%
+clock gates                      113      0.16    0.05             0.1%
+registers                        28,345   28.07   2.73             21.9%
+inserted ``load_slew*``          16,341   11.67   7.92             9.1%
+inserted ``rebuffer*``           10,022   4.16    3.21             3.3%
+inserted ``remap*``              2,837    1.05    0.45             0.8%
+inserted ``hold*``               7,485    0.94    0.37             0.7%
+inserted ``input*``              976      0.40    0.20             0.3%
+inserted ``output*``             417      0.30    0.21             0.2%
+inserted ``scan_en_tree*``       1,222    0.01    0.00             0.0%
+synthesis buffers and inverters  17,264   3.76    3.03             2.9%
+synthesis logic                  36,510   8.17    3.41             6.4%
+tie cells                        14       0.00    0.00             0.0%
+tap, decap and filler            149,151  0.00    0.00             0.0%
+total                            273,451  127.90  30.02            100.0%
+===============================  =======  ======  ===============  ======
+
+==============  =====================  =======  ========
+step            cells                  count    area um2
+==============  =====================  =======  ========
+synthesis       logic                  36,510   4,938.1
+synthesis       registers              28,345   10,789.2
+synthesis       buffers and inverters  17,264   853.0
+synthesis       clock gates            113      30.2
+floorplan       tie cells              14       0.6
+placement       ``load_slew*``         15,963   1,796.7
+placement       ``scan_en_tree*``      1,222    203.1
+placement       ``input*``             976      78.7
+placement       ``output*``            417      32.6
+clock tree      ``rebuffer*``          9,780    755.0
+clock tree      ``hold*``              6,919    493.1
+clock tree      ``clkbuf*``            2,685    400.0
+clock tree      ``remap*``             2,488    311.8
+clock tree      ``macro_clock*``       20       5.2
+clock tree      ``macro_feed*``        7        3.1
+clock tree      ``macro_group*``       7        2.2
+clock tree      ``macro_relay*``       5        2.2
+global route    ``load_slew*``         361      39.5
+global route    ``remap*``             349      40.4
+global route    ``hold*``              243      22.0
+global route    ``rebuffer*``          242      13.2
+detailed route  ``hold*``              301      18.1
+detailed route  ``load_slew*``         16       1.4
+detailed route  ``clkslew*``           10       2.6
+routed ECO      ``hold*``              22       1.3
+routed ECO      ``load_slew*``         1        0.1
+total                                  124,280  20,833.6
+==============  =====================  =======  ========
+
+===================================  =======  ======  ==============  =============  =========  =====
+root driver                          buffers  trees   ``load_slew*``  ``rebuffer*``  ``hold*``  other
+===================================  =======  ======  ==============  =============  =========  =====
+``u_crossbar/carry_words[*]``        3,457    1,023   2,138           1,279          40         0
+``u_window/g_wdata[*].wdata[*]``     3,129    1,057   1,738           1,131          260        0
+``u_window/logic``                   2,381    1,370   1,038           725            618        0
+``u_crossbar/carry_select[*]``       2,139    256     1,671           455            13         0
+``port fill_data[*]``                1,675    512     14              8              1,141      512
+``u_fill/beat_data[*]``              1,294    513     752             443            99         0
+``port scan_en``                     1,226    1       1               2              0          1,223
+``u_fill/select_odd[*]``             1,178    16      954             224            0          0
+``u_fill/select_even[*]``            1,160    16      894             266            0          0
+``u_fill/g_entry[*].data[*]``        1,098    753     148             597            353        0
+``u_writeback/logic``                1,059    629     540             288            222        9
+``port quad_data[*]``                910      291     159             37             423        291
+``u_window/footprint[*]``            877      655     393             130            354        0
+``u_fill/logic``                     850      421     383             377            90         0
+``u_fill/even_word[*]``              766      516     303             79             384        0
+``u_fill/odd_word[*]``               733      483     386             139            208        0
+``g_lane[*].u_filter/logic``         687      526     50              359            33         245
+``u_reproject/input_quad[*]``        671      222     438             192            34         7
+``u_crossbar/tap_ctx[*]``            638      159     290             318            29         1
+``u_writeback/transport_data[*]``    593      130     321             266            6          0
+``u_window/g_capture[*].word[*]``    583      467     351             172            60         0
+``g_lane[*].u_filter/remap* cells``  471      470     0               4              0          467
+``port shade_data[*]``               441      128     102             50             163        126
+``u_reproject/logic``                382      176     209             122            49         2
+``u_crossbar/tap_records[*]``        369      342     119             231            19         0
+other 217 groups                     8,457    5,374   2,949           2,128          2,887      493
+total                                37,224   16,506  16,341          10,022         7,485      3,376
+===================================  =======  ======  ==============  =============  =========  =====
+
+What was not measured or met
+----------------------------
 
 * The power is sign-off's, at TT on the workload. Its activity comes from a simulation without cell
   delays, so glitches are left out. We timed and simulated nothing again.
@@ -427,4 +717,6 @@ What was not measured
 * A clock level counts the clock gates on the path as well as the buffers and inverters.
 * The tree table counts a root on a synthesis inverter for the register behind it, which
   ``buffering.rst`` did not do, so its run 13 figures and these cannot be compared row by row.
-* Only run 18 was read.
+* Run 18 was read before the changes and run 20 after them, each on its own build.
+* The 115,000-cell target is missed: run 20 has 124,280 cells (above).
+* Global-route overflow is worse than on release 1.2 (above).
