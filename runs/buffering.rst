@@ -195,3 +195,8 @@ The longest clock paths ran to the slice copies in channel B (``u_fill/g_slice[7
 by their slices, far from the other fill registers of their clock, and the builder balanced every branch
 to them. Why the grid change turns this on was not found. The copies are not in the RTL that the layout
 builds, and the buffering they were meant to remove stays open.
+
+The cause was found later (``recovery.rst``): left to choose its cells, the tree builder built the whole
+tree of the copies' placement from RVT buffers (516 to 533 ps at SS), while run 18's tree was SLVT and
+LVT. With an SLVT buffer list the same placement gives 309 to 330 ps. The copies then gave no fewer cells
+than the frozen selects, so they stay out of the RTL.

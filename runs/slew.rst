@@ -205,3 +205,7 @@ within a few ps of each other.
 
 The flow keeps slew repair after routing with ``test_mode`` freed, and leaves the scan enables to slew
 and load repair as before. The designed trees are open in ``signoff/pending``.
+
+Later (``recovery.rst``) ``scan_en`` got a placed tree again, with leaves of up to 48 pins, and the clock
+tree, now built of SLVT buffers from a given list, kept its depth (295 to 319 ps at SS on run 20).
+``test_mode`` is still left to repair.
