@@ -6,9 +6,9 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 18, the layout of release 1.2, read from the
+The figures are those of run 20, the layout of release 1.3, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
-another run. The release notes (doc/release.rst) give the verdict of run 18's
+another run. The release notes (doc/release.rst) give the verdict of run 20's
 whole sign-off run (see `Open items`_).
 
 Outline and pins
@@ -23,7 +23,7 @@ item          value
 ============  ==============================================================
 core          334.53 x 223.02 um (74,607 um2)
 die           336.69 x 225.18 um
-utilization   60.0% at RTL freeze (14,257 um2 of cells, 30,516 um2 of macros), 69.8% after routing (run 18)
+utilization   60.0% at RTL freeze (14,257 um2 of cells, 30,516 um2 of macros), 69.2% after routing (run 20)
 ============  ==============================================================
 
 Pins sit on the die edge, with each bus in bit order so that both neighbours
@@ -66,28 +66,28 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 18), with an ideal clock edge at the block's clock pin
+is read from them (run 20), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 699.8 ps at SS and must not change before 272.4 ps. The hold times
-are large because the block's registers are clocked about 327 ps after its pin
+arrive by 697.9 ps at SS and must not change before 247.3 ps. The hold times
+are large because the block's registers are clocked about 307 ps after its pin
 at SS (see `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             292 in   699.8              272.4             729.9              178.2
-``quad_ready``   1 out    585.0              422.9             326.6              251.7
-fill             513 in   818.3              257.9             808.0              179.0
-``fill_ready``   1 out    564.6              425.8             337.3              254.1
-shade            129 in   780.0              275.4             777.4              178.3
-``shade_ready``  1 out    635.5              413.2             374.8              248.9
-result           153 out  590.9              406.2             337.9              239.3
-``drain_ready``  1 in     794.8              249.2             796.2              171.5
-drain            258 out  611.2              393.5             364.1              240.9
-register         41 in    9,585.6            29.1              9,802.6            28.6
-register         33 out   480.0              264.8             251.2              145.5
+quad             292 in   697.9              247.3             714.5              167.4
+``quad_ready``   1 out    590.2              455.7             361.6              267.6
+fill             513 in   788.7              247.0             797.8              165.1
+``fill_ready``   1 out    588.7              414.0             364.8              254.1
+shade            129 in   764.0              255.5             781.6              166.4
+``shade_ready``  1 out    578.9              424.3             355.4              253.1
+result           153 out  548.1              373.4             328.1              230.1
+``drain_ready``  1 in     777.5              225.0             790.2              163.0
+drain            258 out  584.3              368.7             347.6              231.2
+register         41 in    9,617.1            33.6              9,814.5            32.3
+register         33 out   467.4              246.6             244.4              138.6
 ===============  =======  =================  ================  =================  ================
 
 Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:291]`` and
@@ -103,7 +103,7 @@ functional mode, both at 100 MHz in scan shift. They are asynchronous, and the
 only paths between them are the register port's synchronized handshake, so the
 chip needs no relation between them. Each clock pin must see a transition of
 50 ps at most, the grade's limit for clock nets, and loads its driver with about
-2.6 fF (SS) to 3.1 fF (FF) in run 18's timing views. The block's internal paths
+2.6 fF (SS) to 3.1 fF (FF) in run 20's timing views. The block's internal paths
 took 22 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of
 the chip's clocks.
 
@@ -114,17 +114,19 @@ point from which the port budgets count.
 ==========  ======  =====================  =============  ===========
 clock       corner  earliest               mean register  latest
 ==========  ======  =====================  =============  ===========
-gpu_clk     SS      196.3 ps (SRAM macro)  327.2 ps       438.8 ps
-gpu_clk     FF      129.8 ps (SRAM macro)  208.6 ps       283.3 ps
-reg_clk     SS      59.4 ps                68.3 ps        77.7 ps
-reg_clk     FF      40.4 ps                47.0 ps        53.8 ps
+gpu_clk     SS      173.1 ps               306.7 ps       388.2 ps
+gpu_clk     FF      108.5 ps               196.4 ps       256.2 ps
+reg_clk     SS      64.5 ps                74.3 ps        85.1 ps
+reg_clk     FF      44.9 ps                51.8 ps        59.3 ps
 ==========  ======  =====================  =============  ===========
 
 The window macros are clocked early on purpose, to give their inputs the 50 ps
 of hold they need, so they set the earliest arrival of ``gpu_clk``. The earliest
 and latest arrivals are the timing views' clock-tree arcs at the smallest clock
 transition, and the mean is read on the block's netlist and SPEF, both on run
-18. Its tree was built by the layout tool from the pin and finished on the
+20. Against release 1.2 (run 18: 196.3, 327.2 and 438.8 ps at SS) the tree is
+20 ps shorter to the mean and 51 ps shorter to the latest register, because it
+is built of SLVT buffers (the specification's clock tree section). Its tree was built by the layout tool from the pin and finished on the
 routed layout for slew (the specification's clock tree section), which
 replaces the plan's placed trunk.
 
@@ -135,7 +137,7 @@ Both resets are active low, asserted asynchronously and released through a
 synchronizer inside the block, two edges after the port rises. The chip must
 hold ``gpu_rst_n`` low for at least 4 ``gpu_clk`` cycles and ``reg_rst_n`` for
 at least 4 ``reg_clk`` cycles, and neither may glitch. In the timing views
-``gpu_rst_n`` has a setup arc to ``gpu_clk`` (94 to 115 ps at SS over the clock transitions of the view, run 18) and
+``gpu_rst_n`` has a setup arc to ``gpu_clk`` (86 to 122 ps at SS over the transitions of the view, run 20) and
 arcs to the five stream readies and valids, which it clears at once.
 
 ``gpu_rst_n`` alone clears the pipeline, the window ring state, the fill buffer,
@@ -162,18 +164,26 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-The workload's power on run 18 is 175.3 mW at TT. The static IR limit is 3%
-of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
-levels add. The block's own analysis of run 18, at 175.3 mW with a bump array at
-50 um on its M9 straps, read 1.79% (12.5 mV) on VDD and 1.87% (13.1 mV) on VSS.
-That leaves 1.13 points of the 3% on VSS for the chip's own drop up to the
-block's straps (runs/power_grid.rst has the grid's design).
+The workload's power on run 20 is 127.9 mW at TT (release 1.2: 175.3 mW). The
+20 macros take 56.0 mW of it, 28.0 mW of which is the specification's fixed
+figure for each macro, the registers 28.1 mW and the clock network 13.4 mW.
+Each macro's clock is gated by its chip enable, so a macro draws clock power
+only in the cycles that it is read or written (the specification's scan and
+clock gate section). Note that the macros' Liberty gives the clock pin's energy
+with no condition on the chip enable, so the saving against release 1.2 rests
+on the real macros' idle clock energy being near zero. The static IR limit is
+3% of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
+levels add. The block's own analysis of run 20, at 127.9 mW with a bump array
+at 50 um on its M9 straps, read 1.56% (10.9 mV) on VDD and 2.15% (15.0 mV) on
+VSS, the worst at the channel A cells beside the window's clock feeders (96.7,
+76.7 um). That leaves 0.85 points of the 3% on VSS for the chip's own drop up
+to the block's straps (runs/power_grid.rst has the grid's design).
 
 Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 479 flops (run 18). Chain 59 holds the ``reg_clk``
+flops. The longest holds 479 flops (run 20). Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -248,26 +258,26 @@ DEF, because the hierarchy dividers in those names are not escaped.
 Open items
 ----------
 
-The figures are of run 18 unless said otherwise.
+The figures are of run 20 unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
-sign-off                      the release notes (doc/release.rst) give the verdict of run 18's
-                              whole sign-off run. Its slack is +3.1 ps of setup at SS and
-                              +2.5 ps of hold at FF. The sign-off tool's closing notes (ASAP7
-                              at size) saw hold inside a block read 4 to 6 ps worse in flat
-                              timing at a top than alone, so a chip that times TRU flat may
-                              find hold misses inside it, at the fill inputs first
-data slew                     0 pins over the 100 ps limit, worst 92.7 ps at SS
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 48.1 ps at
+sign-off                      the release notes (doc/release.rst) give the verdict of run 20's
+                              whole sign-off run. Its slack is +6.9 ps of setup at SS and
+                              +6.5 ps of hold at FF. Hold inside a block has been seen to read
+                              4 to 6 ps worse in flat timing at a top than alone, which the
+                              +6.5 ps covers, at the fill and quad inputs first
+data slew                     0 pins over the 100 ps limit, worst 91.7 ps at SS
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 47.3 ps at
                               SS, and every upper net on M6 and M7 (our clock-tree check, on
                               sign-off's extraction)
-global route                  12 tracks over at the bank seams before detailed routing; the
-                              router finishes with no fault (see signoff/pending)
-IR drop                       1.87% (VSS) of 3% used by the block, which leaves 1.13 points
+global route                  96 tracks over, over bank 0's macro column and at the south of
+                              channel B, before detailed routing; the router finishes with no
+                              fault (see signoff/pending)
+IR drop                       2.15% (VSS) of 3% used by the block, which leaves 0.85 points
                               for the chip
-timing views                  within 4.6 ps of the block at 60 ports, on the pessimistic side
+timing views                  within 4.3 ps of the block at 60 ports, on the pessimistic side
 shift mode                    no timing view, the chip times shift from the netlist and SPEF
 SRAM layouts                  empty cells in the GDS
 ============================  ==================================================================

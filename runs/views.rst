@@ -1,9 +1,9 @@
-Hand-off views of runs 13 to 15 and 18
-======================================
+Hand-off views of runs 13 to 15, 18 and 20
+==========================================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 18 first, then those of runs 15, 14 and 13.
+gives the views of run 20 first, then those of runs 18, 15, 14 and 13.
 
 Run 18 is the layout of release 1.2, run 15 with the routed ECO timed on sign-off's extraction
 (runs/hold_margin.rst). It holds 134,582 cells. Run 15 is the layout of release 1.1, run 14 with the
@@ -13,6 +13,54 @@ same RTL as run 13, with 134,236 cells and M8 supply straps 1.2 um wide at a 4.8
 Run 13 is the layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own
 views had been written by the flow's abstract step, which overwrote the flow's final SDC, and were never
 read back.
+
+Run 20 read-back
+----------------
+
+Run 20 is the layout of release 1.3, with the macros' clock gates, the SLVT clock tree and 124,280 cells
+(runs/recovery.rst). ``make views`` and ``make views-check`` ran on the build that ``make signoff``
+made from a clean clone of commit 1cc8e18, the release commit, while its sign-off ran beside them, and
+every check passed. The views are written as for run 18.
+
+==========================  ==============================================  ==================================
+view                        read by, against                                result on run 20
+==========================  ==============================================  ==================================
+LEF pins and outline        our script with KLayout, against the DEF and    1,563 signal pins equal in LEF,
+                            the GDS (``views_pins.py``)                     DEF and GDS, in an outline of
+                                                                            336.690 x 225.180 um. Supply pins
+                                                                            46 of VDD and 47 of VSS on M8, 28
+                                                                            of each on M9. OBS on M1 to M7
+netlists                    each other, instance by instance                124,300 instances alike, and
+                            (``views_netlists.py``)                         149,151 taps, fill and decap cells
+                                                                            in the physical one only
+netlist                     equivalence check against the RTL               EQUIVALENT
+timing model, SS and FF     open timer, the model in a wrapper against      60 ports pass at each corner,
+                            the block's netlist and SPEF                    largest difference 4.18 ps at SS
+                                                                            and 4.24 ps at FF
+constraints, both modes     open timer on the netlist view and SPEF at SS   every name found. Func read
+                            (``views_sdc_check.tcl``)                       +6.9 ps setup and +13.4 ps hold,
+                                                                            as sign-off reads run 20
+pin order                   ``pin_order.py`` on the LEF view                1,563 pins, west 950, east 412,
+                                                                            south 201
+==========================  ==============================================  ==================================
+
+Every difference between a model and the block is on the pessimistic side. The largest of each interface
+in ps on run 20:
+
+=========  =======================  ======================  ======================  ======================
+interface  setup at SS              hold at SS              setup at FF             hold at FF
+=========  =======================  ======================  ======================  ======================
+quad       -3.21 ``quad_ready``     -1.94 ``quad_ready``    -3.48 ``quad_ready``    -1.93 ``quad_ready``
+fill       -3.54 ``fill_ready``     -2.02 ``fill_ready``    -3.65 ``fill_ready``    -2.11 ``fill_ready``
+shade      -3.49 ``shade_ready``    -1.68 ``shade_ready``   -3.25 ``shade_ready``   -1.66 ``shade_ready``
+result     -3.74 ``result[113]``    -2.28 ``result[132]``   -3.80 ``result[113]``   -2.04 ``result[151]``
+drain      -4.18 ``drain[128]``     -2.57 ``drain[128]``    -4.24 ``drain[128]``    -2.44 ``drain[128]``
+register   -2.39 ``reg_rdata[31]``  -1.14 ``reg_rdata[0]``  -1.99 ``reg_rdata[0]``  -1.20 ``reg_rdata[0]``
+=========  =======================  ======================  ======================  ======================
+
+``result`` and ``drain`` name bits of ``result_data`` and ``drain_data``. The port arcs that the chip reads
+from these models are in the integration notes. The models put the mean ``gpu_clk`` register arrival at
+306.7 ps at SS and 196.4 ps at FF (run 18: 327.2 and 208.6 ps).
 
 Run 18 read-back
 ----------------
