@@ -1,6 +1,120 @@
 TRU releases
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 of TRU is commit 1cc8e18. It recovers power and area from 1.2 and
+keeps its function, latency and throughput. The layout it builds is run 20
+(runs/README.rst), and ``make views`` writes the hand-off views from it
+(doc/integration.rst). runs/recovery.rst measures where run 18's power, cells
+and wire went and records every change and trial.
+
+Against 1.2 the RTL changes in one place: each SRAM wrapper gates its macro's
+clock with the macro's registered chip enable, with ``test_mode`` opening the
+gate. The macros' Liberty charges the clock pin on every edge, and the window's
+macros are enabled in 9 to 43% of the workload's cycles, so their clock pins
+fell from 72.6 to 24.8 mW. The layout places each gate at its macro's clock pin
+and feeds it early as it fed the macro before, 105 ps ahead of the launch
+registers at FF. The clock tree is built of SLVT buffers. Setup repair after
+the tree and on global routes runs without its buffering pass. ``scan_en`` has a
+placed tree instead of repair's chains. Each scan chain starts and ends on a
+flop of an ungated leaf near the mean clock arrival, the macro clock feeders
+and relays are BUFx24, and the routed ECO runs another round while a data pin
+is over the slew limit. Our aged timing check also names the worst path from a
+flop to a flop.
+
+The register copies for the wide selects, open in 1.2, were found to have led
+the tree builder to RVT buffers, which made the deep tree. With the SLVT tree
+they gave no fewer cells and no better slack, so they stay out of the RTL.
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the build of run 20, made
+from the scripts and RTL of commit 9bd3170, and wrote ``runs/signoff.csv``,
+which commit 1cc8e18 holds as the command wrote it. ``make signoff`` then ran
+once from a clean checkout of commit 1cc8e18 with an empty build folder. It
+built run 20 from synthesis to GDS, ran the whole sign-off and then our own
+checks. The sign-off command's summary::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.006877 hold_slack_ns=0.006466 power_mw=127.9 synth_cells=84277
+          cell_area_um2=20834 die_area_um2=75816 die_aspect=1.4952 tile_throughput=512
+
+The worst setup path at SS runs from ``fill_data[152]`` into
+``u_fill/beat_data[152]`` (+6.9 ps), and the worst path from a flop to a flop
+from ``u_crossbar/tap_ctx[18]`` into ``g_lane[1].u_filter/row_top[54]``
+(+13.4 ps). The worst hold path at FF ends at
+``u_reproject/input_quad[114]`` (+6.5 ps). runs/signoff_release.rst gives every
+check's line.
+
+Our own checks on 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran our checks on run 20 after the sign-off command, and all
+five pass. The aged timing check now also names the worst path from a flop to
+a flop in each mode and corner.
+
+====================================  =======  ============================================================
+check                                 result   figures
+====================================  =======  ============================================================
+clock tree slew and layers            PASS     worst tree pin 47.3 ps at SS, 44.5 ps at FF, 44.4 ps at TT;
+                                               all 1,009 upper clock nets on M6 and M7
+aged timing, both modes, SS and FF    PASS     functional setup +6.9 ps at SS, hold +6.5 ps at FF, flop
+                                               to flop +13.4 ps at SS
+Vt mix                                PASS     SLVT 21.0% of 124,280 cells, utilization 69.2%
+scan shift, every chain               PASS     60 chains, longest 479 flops
+reset simulation, RTL and netlist     PASS     4,558 samples of the port handshakes, none unknown
+====================================  =======  ============================================================
+
+The hand-off views of run 20 were written by ``make views`` and read back by
+``make views-check`` on the same build (runs/views.rst). Pins agree in the LEF,
+DEF and GDS, the netlist view is proved equal to the RTL, the constraints views
+read sign-off's slack, and the timing models lie within 4.24 ps of the block at
+60 ports, always on the pessimistic side.
+
+Figures of 1.3
+~~~~~~~~~~~~~~
+
+====================================  ==============================  ======================================
+target                                limit                           run 20 (run 18)
+====================================  ==============================  ======================================
+clock, SS, 15-year aging              1.35 GHz (740.7 ps)             setup +6.9 ps (+3.1), hold +13.4 ps
+hold at FF                            slack at least 0                +6.5 ps (+2.5)
+power, workload at TT                 at most 161 mW for 1.3          127.9 mW (175.3)
+logic cells after layout              at most 115,000 for 1.3         124,280, missed (134,582)
+throughput and latency                512 cycles a tile, 16 cycles    128 x 4 lanes, 15 cycles
+data slew                             100 ps                          91.7 ps worst, at SS (92.7)
+clock slew at the registers           50 ps                           31.3 ps at TT (33.7)
+clock slew at every tree pin          50 ps                           47.3 ps worst, at SS (48.1)
+port register skew, gpu_clk           37.0 ps                         26.2 ps at SS (19.2)
+static IR drop                        3% per rail                     VDD 1.56%, VSS 2.15% (1.79%, 1.87%)
+DRC, routing, LVS                     no fault                        none in the judged rules
+outline                               75,816 um2, aspect 1.45-1.55    336.69 x 225.18 um, 1.495
+synthesis                             about 80,000 instances          84,297 cells (84,387)
+SLVT share                            at most 25%                     21.0% (14.4%)
+scan                                  chains of at most 500 flops     60 chains, longest 479
+coverage                              90% lines and branches          100%, 97.1%
+mutants                               85% all, 70% control            30 of 30, 20 of 20
+====================================  ==============================  ======================================
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+* The logic cells are 124,280, above the 115,000 aimed at. Estimating signal
+  wires on M4 cut the clock tree step to 116,906 cells, but those layouts did
+  not close in the routed ECO (runs/recovery.rst).
+* The SLVT share rose from 14.4% to 21.0%, within its limit, because the SLVT
+  tree and setup repair's Vt swaps took the place of buffers.
+* Global routing ends 96 tracks over, against 12 on 1.2 (``signoff/pending``).
+  The router finishes with no fault.
+
+Closed since 1.2: hold at FF (+6.5 ps), the ``scan_en`` tree and the register
+copies' deep tree. The sign-off command found five of its checks not
+applicable to this block and ran none of them: frozen, antenna, rebuilt, levels
+and faults.
+
 Release 1.2
 -----------
 

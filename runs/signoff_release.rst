@@ -1,5 +1,85 @@
-Whole sign-off of runs 18, 15 and 14
-====================================
+Whole sign-off of runs 20, 18, 15 and 14
+========================================
+
+Run 20 (release 1.3)
+--------------------
+
+Run 20 is the layout of the area and power recovery (runs/recovery.rst). A build of the scripts and RTL of
+commit 9bd3170 in a work folder went through the whole sign-off at ``-j 6`` with ``--record`` in 42
+minutes, and wrote ``runs/signoff.csv``, which commit 1cc8e18 holds as the command wrote it. It ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean clone of commit 1cc8e18, the release commit, with an empty build
+folder, in 76 minutes, and ended without an error. It built run 20 again, whose final DEF is byte for
+byte that of the work folder, and ran the whole sign-off at ``-j 4``, with CI's own run beside it for its
+first 17 minutes and ``make views`` and ``make views-check`` beside it later::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks then ran on the same build::
+
+    CLOCK TREE CHECK PASS   worst tree pin 47.3 ps at SS, 1,009 upper nets on M6 and M7
+    AGED TIMING PASS        func setup +6.9 ps at SS, hold +6.5 ps at FF, flop to flop +13.4 ps at SS
+    VT MIX PASS             SLVT 21.0% of 124,280 logic cells
+    SCAN SHIFT PASS         60 chains, 28,335 flops, lengths 76 to 479
+    RESET CHECK PASS        RTL and netlist, 4,558 samples each, none unknown
+
+Main figures, with run 18's in brackets:
+
+=====================================  ==================================================================
+figure                                 run 20
+=====================================  ==================================================================
+setup at SS, func                      +6.9 ps at ``u_fill/beat_data[152]``, from ``fill_data[152]`` (+3.1)
+setup, TT and FF                       +97.1 ps and +139.3 ps (+97.4, +138.4)
+hold at FF, func                       +6.5 ps (+2.5)
+hold at SS                             +13.4 ps (+7.1)
+setup in shift mode at SS              +5.37 ns (+5.31)
+power at the workload, TT              127.9 mW (175.3), macros 56.0 mW (103.8)
+clock arrival, mean of gpu_clk         314.3 ps at SS, 240.0 ps at TT, 200.1 ps at FF (334.5, 255.3, 212.3)
+port register skew                     26.2 ps at SS (19.2)
+clock slew at the registers            31.3 ps at TT (33.7)
+data slew                              0 pins over, worst 91.7 ps at SS (92.7)
+static IR drop                         VDD 1.56%, VSS 2.15% (1.79%, 1.87%)
+cells and area                         124,280 cells, 20,834 um2 of cells, 69.2% (134,582, 21,273, 69.8%)
+routed wire                            1.472 m (1.479 m)
+DRC, routing and LVS                   0 markers in the judged rules, 0 violations, 0 shorts, 0 opens
+=====================================  ==================================================================
 
 Run 18 (release 1.2)
 --------------------
