@@ -108,7 +108,10 @@ Open items of 1.3
 * The SLVT share rose from 14.4% to 21.0%, within its limit, because the SLVT
   tree and setup repair's Vt swaps took the place of buffers.
 * Global routing ends 96 tracks over, against 12 on 1.2 (``signoff/pending``).
-  The router finishes with no fault.
+  The router finishes with no fault. The item got worse with this release and
+  was not fixed before it. The same netlist at placement densities from 0.56
+  to 0.67 ended at 14 to 217 tracks, and the two lowest did not close the
+  routed ECO.
 
 Closed since 1.2: hold at FF (+6.5 ps), the ``scan_en`` tree and the register
 copies' deep tree. The sign-off command found five of its checks not
