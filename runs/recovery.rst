@@ -530,14 +530,14 @@ run 19, clock nets aimed at 42 ps           121,821     304-328 ps    -32.3 ps  
 "m4" is run 19 with setup moves without buffering and signal wires estimated on M4. "No buffering pass"
 is setup repair with ``-skip_buffering``, "setup moves without buffering" gives it only
 sizing, pin swaps, Vt swaps, rebuilt logic and buffer removal, "price" is the repair's area price of 1% of
-the period (``set_opt_config -area_per_period``, default 1.2), "full buffer choice" lets slew and setup
+the period (default 1.2), "full buffer choice" lets slew and setup
 repair choose among all buffers (``-disable_buffer_pruning``), and "M4" estimates signal wires on M4
 (20.3 ohm/um) instead of the platform's 32.3 ohm/um.
 
 Two repair settings did not help on run 18's placement and are not in the table: a repair that gives
-slack beyond the target for area (``-spend_slack``) inserted 24,780 buffers against 24,150 and ended at
+slack beyond the target for area and power inserted 24,780 buffers against 24,150 and ended at
 -34.1 ps, and power recovery after the repair changed nothing, because it acts only once setup is met.
-A repair limited to a few cells at a time (``-few_cells``) left setup at -449 ps on the copies'
+A repair limited to a few cells at a time left setup at -449 ps on the copies'
 placement and at -634 ps on run 18's.
 
 The SLVT tree and the repair without its buffering pass took 10,000 cells off the step and improved its
