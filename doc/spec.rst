@@ -366,7 +366,10 @@ clock domains and never ends on a synchronizer's first stage. The chain count
 ``SCAN_CHAINS`` is fixed in the RTL from the first synthesis so that each chain
 holds at most 450 flops, leaving 10% spare. Chains are stitched by placement
 after the first global placement, and shared out again by clock leaf after the
-tree is built, so that few links join two leaves. ``scan_en`` is held by case
+tree is built, so that few links join two leaves. The first and last flop of
+each chain are port registers (``scan_in`` and ``scan_out``), so each chain
+starts and ends on a flop of an ungated leaf near the mean clock arrival, within
+the port registers' skew budget. ``scan_en`` is held by case
 analysis in both sign-off modes, so only the slew and load limits bind it. It
 gets a placed tree right after the chains are stitched (``flow/enable_tree.tcl``):
 leaf buffers of up to 48 scan enables within 70 um, up to eight buffers a level
