@@ -58,7 +58,8 @@ outputs of bank 3's four macros, 8 other cells of the window, 10 cells of the cr
 buffers. Of the 170 nets, 162 have every pin inside channel B (x 163 to 191 um), the other 8 span
 at most 55.6 um east to west, and 96 span 20 um or more north to south. The crowding is the window's
 own traffic in the channel and the buffer trees that repair grows on it, the buffering behind the wide
-selects (``signoff/pending``, row ``register_copies``), not traffic passing through.
+selects (the register copies of ``buffering.rst``, closed in ``recovery.rst``), not traffic passing
+through.
 
 =========================================  ==============  ==============================
 layout, judged at global route             tracks over     where
@@ -75,3 +76,7 @@ global route, and the first incremental route of its ECO read 36 tracks over on 
 router finished with no fault: 13 in one column of channel B at x 186 to 187 um (y 79 to 85 um, the seam
 of bank 3 again), 6 more in channel B and 5 in channel A at x 77 to 83 um. The congestion maps of attempts 1 and 3 were not read. No attempt moved the
 window's buffer trees, which is where the overflow comes from.
+
+Release 1.3 (run 20) ends global routing at 96 tracks, most of them in the top rows over bank 0's macro
+column, where the west strip's fill buffer and port registers reach channel A on M6, and at the south end
+of channel B. The same netlist at eight placement densities gave 14 to 217 tracks (``recovery.rst``).
