@@ -720,3 +720,7 @@ What was not measured or met
 * Run 18 was read before the changes and run 20 after them, each on its own build.
 * The 115,000-cell target is missed: run 20 has 124,280 cells (above).
 * Global-route overflow is worse than on release 1.2 (above).
+* The ``scan_en`` tree is kept from repair, so the routed ECO cannot mend a slew miss on it. Run 20's
+  tree passes sign-off's slew check, but the trial at placement density 0.67 left a tree pin at 158.9 ps
+  after routing (``scan_en_tree_0_632/A``).
+* The clock gates' enables, which lose 160 to 230 ps to the tree, were not restructured.
