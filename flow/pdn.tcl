@@ -11,7 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The VDD and VSS straps on M5 stand half a pitch apart. Each strap is a narrow pass for wires running west
+# to east: its stacks from the M2 rails take an M4 track at every other rail, and its stacks to M8 take
+# 0.6 um of M6 under every M8 strap of its net. With the two straps of a pair 0.072 um apart, both nets'
+# stacks stood in one gcell column every 10.8 um, and most of the edges over capacity in run 20's global
+# route lay on such a column (runs/congestion.rst). Apart, each column carries half of them; every rail
+# still reaches a strap of its net every 10.8 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.2 -pitch 4.8 -offset 1.2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 12.0 -offset 3.0
 
