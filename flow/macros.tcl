@@ -1,7 +1,8 @@
 # Macro placement
 #
 # The history window is four columns of four 64x256 macros in two facing pairs, west to east
-# [MY | channel A | R0] [MY | channel B | R0], flush with the north edge of the core. Each bank's four strips
+# [MY | channel A | R0] [MY | channel B | R0]. The pair of channel B is flush with the north edge of the core,
+# and the pair of channel A stands 4.8 um below it (north_channel). Each bank's four strips
 # sit as a 2 x 2 group around its channel: channel A holds bank 0 in rows 1 and 2 and bank 2 in rows 3 and 4,
 # channel B banks 1 and 3, counted from the north, and strips 0 and 1 face each other in the first row of
 # their bank. The four 256x128 macros stand in two columns of two near the east edge, pins facing west.
@@ -21,6 +22,13 @@ set channel 25.0
 # Macros stacked in a column stand apart by this much. Abutted, the wire into a pin at the top of one macro
 # runs into the obstruction of the macro above, and the router leaves a short and spacing faults there.
 set stack_gap 0.96
+# The pair of channel A stands this far below the north edge of the core. The buses from the west band's
+# port registers and fill buffer to the registers at the north end of channel B crossed bank 0 at its top
+# on M6 alone, the one layer that crosses a macro west to east, and run 20's global route ran over there
+# by about 50 tracks. The rows between the macros and the core's edge get the soft blockage of a short row
+# stretch (below), so the placer leaves them to the wires and M2 and M4 cross there too, about 150 tracks
+# more. Later repairs may still put buffers there: trial g1 of runs/congestion.rst had 362 cells in them.
+set north_channel 4.8
 set shortest_row 14.04
 set row_halo $::env(MACRO_ROWS_HALO_X)
 set writeback_channel [expr {$shortest_row + 2 * $row_halo}]
@@ -124,7 +132,8 @@ foreach inst $window {
     lassign [dict get $bank_place [expr {$bank % 4}]] first_column first_row
     set column [expr {$first_column + $strip % 2}]
     set row [expr {$first_row + $strip / 2}]
-    set y [on_track $window_master [expr {$core_top - $row * $window_height - ($row - 1) * $stack_gap}]]
+    set top [expr {$core_top - ($column < 2 ? $north_channel : 0.0)}]
+    set y [on_track $window_master [expr {$top - $row * $window_height - ($row - 1) * $stack_gap}]]
     place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
         -orientation [lindex $column_orientation $column] -exact
 }
@@ -145,7 +154,7 @@ foreach inst $writeback {
 }
 
 # Rows between a macro and the next macro or the core edge that are too short for a tap, once the row halos
-# are taken off, get a soft blockage: the rows keep their end caps, and no logic goes there.
+# are taken off, get a soft blockage: the rows keep their end caps, and global placement puts no logic there.
 proc span {inst} {
     set box [$inst getBBox]
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::micron} }
