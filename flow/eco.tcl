@@ -322,9 +322,7 @@ proc eco_round {round} {
     # Hold with the delay cells, at ends under 7 ps on extracted wires. On sign-off's extraction this session
     # reads hold within 1.4 ps of sign-off (run 17, a fill input), because a port's input delay counts from
     # the mean clock arrival, which sign-off takes at each corner alone.
-    unset_dont_use [get_lib_cells $::hold_delay_cells]
-    repair_timing -hold -hold_margin 7 {*}$::hold_setup_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
-    set_dont_use [get_lib_cells $::hold_delay_cells]
+    repair_hold_in_two_passes repair_timing -hold_margin 7 {*}$::hold_setup_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
