@@ -222,7 +222,10 @@ proc repair_clock_slew {round} {
     }
     # A net still over the aim whose loads see 10 ps more slew than its driver's output loses its slew on
     # the wire: a long upper net to a far load (83 um on M7 to two tree inverters on run 14). A buffer
-    # halfway to the loads over the aim drives them, on the net's layers and rule.
+    # halfway to the loads over the aim drives them, on the net's layers and rule. It is SLVT, as the tree's
+    # buffers are: an LVT relay on the branch of the writeback's port gate put u_writeback/port_data[43]
+    # 39.4 ps after the mean arrival at SS, against the 37.0 ps that the port registers are allowed
+    # (trial f1 of runs/congestion.rst, at sign-off).
     set added 0
     foreach net $nets {
         set far {}
@@ -260,7 +263,7 @@ proc repair_clock_slew {round} {
         set micron [[ord::get_db_block] getDbUnitsPerMicron]
         set x [expr {($x0 + $xs / [llength $far]) / 2.0 / $micron}]
         set y [expr {($y0 + $ys / [llength $far]) / 2.0 / $micron}]
-        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $names] \
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $names] \
             -location [list $x $y] -buffer_name clkslew -net_name clkslew_net]
         set new_net [[$buffer findITerm Y] getNet]
         if {[$net getNonDefaultRule] ne "NULL"} {
