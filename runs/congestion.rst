@@ -80,3 +80,115 @@ window's buffer trees, which is where the overflow comes from.
 Release 1.3 (run 20) ends global routing at 96 tracks, most of them in the top rows over bank 0's macro
 column, where the west strip's fill buffer and port registers reach channel A on M6, and at the south end
 of channel B. The same netlist at eight placement densities gave 14 to 217 tracks (``recovery.rst``).
+
+Release 1.3's overflow and run 21
+---------------------------------
+
+Two figures. The global route of a layout reports its overflow twice: at the end of the first route, and
+again after the repairs that run on the global route's wires (slew, setup, hold, power), which is the
+route that detailed routing starts from. The rows of ``README.rst`` gave run 18's second figure (12) and
+run 20's first (96). Both, for each layout of this section:
+
+===========================  ===========  ==============
+layout                       first route  after repairs
+===========================  ===========  ==============
+run 18 (release 1.2)         13           12
+run 20 (release 1.3)         96           130
+run 21                       11           23
+===========================  ===========  ==============
+
+Where run 20 ran over. Of the 91 edges in run 20's report, 85 are horizontal, and 82 of those lie on a
+gcell column that holds a pair of M5 power straps (the straps' columns and their east neighbours cover
+27% of the die's width). About 50 of the 96 tracks are on one such column, x 46.7 to 47.3 um, y 182 to
+225 um: the top of bank 0's west column, where horizontal capacity was 1 to 8 tracks an edge against
+about 28 in the open. Each strap's stacks from the M2 rails take an M4 track at every other rail, and
+its stacks to M8 take 0.6 um of M6 under each M8 strap of its net. The two straps of a pair stood
+0.072 um apart, so both nets' stacks were in the same column, every 10.8 um across the die. Over a macro
+only M6 crosses west to east, and there the stacks take about a quarter of M6 in that column.
+
+What crosses there. Run 20's global route has 645 M6 routes across x = 47 um above the bottom edge of
+bank 0's top macro (y 177 to 224 um), against about 730 M6 tracks in that height before the stacks.
+Traced through their buffers to the driving register: 230 from ``u_fill/beat_data`` (the fill input
+registers at the west edge, to fill buffer entries in channels A and B), 152 from
+``u_reproject/input_quad`` (to ``sample_fields`` at the north end of channel B, about x 178, y 219 um),
+84 from ``u_writeback/port_data`` (to the writeback), 81 from the window's write data, 42 clock nets and
+the rest few each. The placer put those loads at the north end of channel B, so the buses run along
+the top of the die.
+
+Trials. Each was judged at global route from run 20's netlist, and routed with the ECO where its overflow
+was low; all at the flow's placement density of 0.60 unless the row says otherwise. "North channel" puts
+the macros below the north edge of the core, whose rows then get the soft blockage of a short row
+stretch (``flow/macros.tcl``), so that M2 and M4 cross there as well.
+
+=====  ==============================================  ===========  =============  ==================================
+trial  change from run 20                              first route  after repairs  routed ECO, SS setup / FF hold
+=====  ==============================================  ===========  =============  ==================================
+t1     100 router passes against congestion            96           130            not routed: the router stopped on
+                                                                                   its own where run 20's had
+a1     north channel of 4.8 um over all four columns   118          173            not routed: the overflow moved to
+                                                                                   the south end of channel B
+a2     a1 at density 0.62                              16           16             stopped unfinished
+b1     north channel over the pair of channel A        91           91             not routed: bank 3's east column
+b2     b1 at density 0.62                              15           14             -3.5 ps / +2.5 ps
+b3     north channel of 2.4 um over all four columns   106          223            not routed
+c2     stacks to M8 cut to 4 rows                      19           55             not routed
+c1     c2 and b1                                       19           17             -16.2 ps / -5.1 ps
+c3     c1 at density 0.62                              48           37             not routed
+d2     straps of a pair half a pitch apart             21           24             -14.8 ps / -19.4 ps
+d1     d2 and b1                                       15           26             -1.4 ps / +2.3 ps
+f1     d1, hold cells without the RVT delay cells      19           29             +1.0 ps / +6.3 ps
+f2     d2, hold cells without the RVT delay cells      32           34             +1.9 ps / -16.7 ps
+g1     d1, data inputs' hold in a pass of its own      11           23             +0.1 ps / +4.7 ps
+g2     d2, data inputs' hold in a pass of its own      24           37             +1.9 ps / -19.8 ps
+=====  ==============================================  ===========  =============  ==================================
+
+The trials at density 0.62 were run to see whether a change held at another placement; the same netlist
+without any change had given 175 tracks at 0.62 (``recovery.rst``). No setting was kept for its density.
+Cutting the stacks to M8 to four rows (c1, c2) would have doubled their resistance, and c1's routed ECO
+failed. Standing the straps of a pair apart (d2) leaves every stack and its resistance as it was.
+
+Every routed ECO that failed, failed at the data inputs. d1 ended at -1.4 ps of setup at
+``u_fill/beat_data[511]``, whose input took two RVT delay cells for hold (173.0 ps at SS for 61.9 ps at
+FF); d2's ECO made hold worse round after round at ``u_writeback/port_data`` (-0.6, -6.8, -17.0 and
+-19.4 ps at FF in its four rounds), and so did f2's and g2's on d2's placement, so neither hold change
+mends that; the cause was not found. c1 failed at the fill inputs. f1 repaired all
+hold without the RVT delay cells and closed, at 3,315 more cells than d1; g1 does that for the data
+inputs alone (``flow/hold_repair.tcl``) and closed with 2,670 more hold cells than d1: the repair took
+plain RVT buffers there, four BUFx4 on ``fill_data[511]`` for 173.7 ps at SS and 64.3 ps at FF.
+
+Sign-off on the closest trials. The whole sign-off ran on f1 and failed one item: port register skew
+at SS, ``u_writeback/port_data[43]`` clocked 39.4 ps after the mean arrival of 332.1 ps against the
+37.0 ps allowed, with 69 of 1,473 port registers over. Its setup read +0.15 ps at SS (the ECO's +1.0 ps)
+and hold +6.4 ps at FF, its power 129.3 mW and every other check passed. The port registers of the
+writeback stand behind its port clock gate, whose registers were placed in two groups at the west edge,
+about y 20 to 60 um and y 180 to 224 um, with the gate at y 144 um between them; the ECO's slew repair put
+an LVT relay on the long branch to the southern group. g1, built again with the flow's default thread
+count (its global route and ECO read the same), failed setup at SS by 0.07 ps, from ``quad_valid`` to the
+enable of the clock gate ``u_reproject/u_counter_gate`` (the ECO had read +0.1 ps), and its run was
+stopped there. That path has 97 ps of logic and loses the rest to the tree: the gate is clocked at
+110 ps, the input's budget counts from a register clocked at 369 ps, and the gate's setup time is
+66.7 ps. The mean register arrival at SS was 332 ps on these trials against 314 ps on run 20.
+
+Run 21 is g1 with one more change: the routed ECO's clock slew relays are SLVT, as the tree's buffers
+are, where they were LVT (``flow/eco.tcl``). It was built from run 20's netlist with the flow's default
+thread count, with the same global route as g1, and the ECO ended at +1.3 ps of setup and +5.1 ps of
+hold. The whole sign-off passed on it: port register skew 30.5 ps at SS, setup +0.03 ps at SS on the
+path from ``quad_valid`` to ``u_reproject/u_counter_gate`` above, hold +5.1 ps at FF. It is the layout
+of release 1.3.1.
+
+On run 21 the straps apart and the north channel over channel A's pair took the top of bank 0 out of the
+overflow. What is left is the seam of channel B's bank 3 (9 of the 23 edges after the repairs, vertical,
+at y 78 to 79 um, as on runs 14 to 18), the south end of bank 3's east column (4) and single edges; 12 of
+the 14 horizontal edges still lie on a strap's column. The first route's 11 tracks are fewer than run
+18's 13, and the 23 after the repairs are more than run 18's 12, so the row stays in
+``signoff/pending``.
+
+Not done or not found:
+
+* The setup slack of run 21 is +0.03 ps at SS, on a path that the tree sets (above); the mean register
+  arrival rose from 314.3 ps (run 20) to 325.7 ps, and why it rose was not found.
+* The ECO's hold at the data inputs of d2's placement grew worse with every round, with either hold
+  change; the cause was not found. A likely part is that the port budgets count from a register chosen
+  near the mean arrival each time the constraints are read again after a clock change, and that
+  register's early arrival at FF can differ by tens of ps from the last one's; this was not measured.
+* The trials marked not routed were judged on their global route alone, and a2 was stopped in its ECO.
