@@ -538,11 +538,15 @@ writeback columns            270.81 to 287.53,   two 16.72 x 84.00 macros
 east band                    320.47 to 335.61    result and drain registers
 ===========================  ==================  ============================
 
-The window columns stand flush with the north edge of the core, with 0.96 um
-between the macros of a column, so that a wire into a pin at the top of one
-macro does not run into the obstruction of the macro above. That leaves a
-32.9 um band south of the window (y 1.08 to 33.98) for the crossbar's inputs,
-the register port and the clock root. A channel of 25 um holds a bank's
+The macros of a column stand 0.96 um apart, so that a wire into a pin at the
+top of one macro does not run into the obstruction of the macro above.
+Columns 3 and 4, around channel B, stand flush with the north edge of the
+core, which leaves a 32.9 um band south of them (y 1.08 to 33.98) for the
+crossbar's inputs, the register port and the clock root. Columns 1 and 2,
+around channel A, stand 4.8 um lower (y 29.18 to 219.26), so that the buses
+from the west band to the north end of channel B cross the top of bank 0 on
+M2 and M4 as well as on M6; the rows above them are kept from the placer
+(runs/congestion.rst). A channel of 25 um holds a bank's
 capture registers, strip selects and write data for the four macros around
 it. The
 writeback channel of 16.22 um and the east band of 15.14 um are the shortest
@@ -564,12 +568,16 @@ floorplan step by ``flow/pdn.tcl``.
 layer  direction    width um   pitch um       VSS against VDD
 =====  ===========  =========  =============  ================================
 M1/M2  west-east    0.018      0.54           rows alternate
-M5     north-south  0.12       10.8           0.192 um west
+M5     north-south  0.12       10.8           5.4 um east
 M8     west-east    1.2        4.8            2.4 um south
 M9     north-south  1.6        12.0           6.0 um west
 =====  ===========  =========  =============  ================================
 
-The pitch is that of one rail. Where an M5 strap crosses an M8 strap of its
+The pitch is that of one rail. The VSS and VDD straps on M5 stand half a pitch
+apart, so that the via stacks of both rails do not stand in one column: each
+stack takes M6 and M4 tracks from the wires that cross it west to east, and
+with both rails' stacks side by side the global route ran over on those
+columns (runs/congestion.rst). Where an M5 strap crosses an M8 strap of its
 own rail, a stack of V5, V6 and V7 joins them, each with 8 cuts in one column
 at a 78 nm pitch. M8 meets M9 through arrays of V8 at a 114 nm pitch, 10 by
 14 cuts at each crossing.
