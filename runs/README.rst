@@ -27,9 +27,10 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 15     ECO, routed and filled  +2.3 ps    0         +7.0 ps    12          0     134,458    52,074 um2 70%  5f6278b90adc
 16     ECO, routed and filled  +0.2 ps    0         +4.6 ps    12          (f)   (f)        (f)             5f6278b90adc
 17     ECO, routed and filled  -3.3 ps    (f)       +1.0 ps    12          (f)   (f)        (f)             5f6278b90adc
-18     ECO, routed and filled  +1.9 ps    0         +2.2 ps    12          0     134,582    52,081 um2 70%  5f6278b90adc
+18     ECO, routed and filled  +1.9 ps    0         +2.2 ps    13 / 12     0     134,582    52,081 um2 70%  5f6278b90adc
 19     ECO, routed and filled  +2.0 ps    0         +7.1 ps    98          0     123,741    51,193 um2 69%  49c1736d3f02
-20     ECO, routed and filled  +5.7 ps    0         +7.1 ps    96          0     124,280    51,349 um2 69%  49c1736d3f02
+20     ECO, routed and filled  +5.7 ps    0         +7.1 ps    96 / 130    0     124,280    51,349 um2 69%  49c1736d3f02
+21     ECO, routed and filled  +1.3 ps    0         +5.1 ps    11 / 23     0     127,766    51,587 um2 69%  49c1736d3f02
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -44,6 +45,11 @@ wires had read -15.2 ps setup and -15.2 ps hold, and the flow's own final report
 wire parasitics (``STA-9772``). The figures of these runs are not comparable and are left out.
 
 (e) The build folder's snapshot was taken again before run 7 and replaced that of run 6.
+
+(g) Global routing reports its overflow at the end of the first route and again after the repairs on
+the global routes, which is the route that detailed routing starts from. Runs 18, 20 and 21 give both
+(first / after the repairs); the other runs give one figure, and which one was not recorded, except that
+runs 19 and 20 gave the first route's.
 
 Run 14 is the layout of release 1.0 (commit 42e3902), built from an empty build folder by ``make
 signoff``. Run 15 is run 14 with the clock-tree slew repair in the routed ECO (commit 4b800dc), and the
@@ -70,6 +76,13 @@ slew. Their setup and hold are the routed ECO's reading on sign-off's extraction
 the whole sign-off run on each. Run 20 is the layout of release 1.3. Sign-off's slack check read setup
 +1.1 and +6.9 ps and hold +7.1 and +6.5 ps on runs 19 and 20.
 
+Run 21 takes global-route overflow back down (``congestion.rst``): the M5 straps of a pair stand half a
+pitch apart, the macros around channel A stand 4.8 um below the core's north edge, the data inputs' hold
+is repaired in a pass of its own, and the routed ECO's clock slew relays are SLVT. Its setup and hold are
+the routed ECO's reading on sign-off's extraction, and its cells those of the whole sign-off run on it,
+which read setup +0.03 ps at SS and hold +5.1 ps at FF. Run 21 is the layout of release 1.3.1. Overflow
+is given in the form of note (g).
+
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
 
@@ -82,7 +95,8 @@ Records
   clock groups.
 * ``model.rst``: the protocol models.
 * ``electrical.rst``: run 13, the slew of the test_mode net and of the clock tree at SS.
-* ``congestion.rst``: where global routing overflows on run 14, and three attempts on it.
+* ``congestion.rst``: where global routing overflows on run 14 and three attempts on it, and run 20's
+  overflow, its cause at the power straps, the trials and run 21.
 * ``clock_tree.rst``: the clock tree's slew and latency, four tree attempts and what the flow keeps.
 * ``power_grid.rst``: the power grid's via stacks, the DRC they broke and the IR drop.
 * ``slew.rst``: data slew at sign-off against the flow, the scan enable trees, slew repair after routing and the ECO margins.
