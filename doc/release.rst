@@ -1,6 +1,129 @@
 TRU releases
 ============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of TRU is commit 470948b. It takes back the global-route
+overflow that grew with release 1.3 and keeps 1.3's RTL, constraints and
+netlist, and with them its function, latency and throughput. The layout it
+builds is run 21 (runs/README.rst), and ``make views`` writes the hand-off
+views from it (doc/integration.rst). runs/congestion.rst has the cause and
+every trial.
+
+Run 20's overflow sat on the columns of the M5 power straps: 82 of its 85
+horizontal edges over capacity lie on one. Each strap's stacks from the M2
+rails take M4 tracks and its stacks to M8 take M6 tracks, and the two straps
+of a pair stood 0.072 um apart, so both rails' stacks stood in one column. The
+worst column was at the top of bank 0, which 645 routes from the west band's
+port registers and fill buffer crossed on M6, the one layer that crosses a
+macro west to east. Against 1.3 the layout changes in four places:
+
+* the VDD and VSS straps on M5 stand half a pitch apart (``flow/pdn.tcl``);
+* the macros around channel A stand 4.8 um below the core's north edge, and
+  the rows above them are left to the wires (``flow/macros.tcl``);
+* the hold of the data inputs is repaired in a pass of its own without the
+  RVT delay cells, after the paths between registers (``flow/hold_repair.tcl``,
+  ``flow/eco.tcl``);
+* the routed ECO's clock slew relays are SLVT, like the tree's buffers
+  (``flow/eco.tcl``).
+
+Sign-off of 1.3.1
+~~~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the build of run 21, made
+from the scripts and RTL of commit 4ad53b1, and wrote ``runs/signoff.csv``,
+which commit 470948b holds as the command wrote it. ``make signoff`` then ran
+once from a clean checkout of commit 470948b with an empty build folder. It
+built run 21 from synthesis to GDS, ran the whole sign-off and then our own
+checks. The sign-off command's summary::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=3e-05 hold_slack_ns=0.005135 power_mw=128.54 synth_cells=84277
+          cell_area_um2=21071 die_area_um2=75816 die_aspect=1.4952 tile_throughput=512
+
+It took 81 minutes.
+
+The worst setup path at SS runs from ``quad_valid`` into the enable of the
+clock gate ``u_reproject/u_counter_gate`` (+0.03 ps), and the worst path from a
+flop to a flop from ``u_crossbar/tap_ctx[40]`` into
+``g_lane[3].u_filter/row_top[28]`` (+17.1 ps). The worst hold path at FF ends
+at ``u_fill/g_entry[2].ring_row[1]`` (+5.1 ps). runs/signoff_release.rst gives
+every check's line.
+
+Our own checks on 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran our checks on run 21 after the sign-off command, and all
+five pass.
+
+====================================  =======  ============================================================
+check                                 result   figures
+====================================  =======  ============================================================
+clock tree slew and layers            PASS     worst tree pin 47.3 ps at SS, 43.2 ps at FF, 43.3 ps at TT;
+                                               all 955 upper clock nets on M6 and M7
+aged timing, both modes, SS and FF    PASS     functional setup +0.0 ps at SS, hold +5.1 ps at FF, flop
+                                               to flop +17.1 ps at SS
+Vt mix                                PASS     SLVT 17.6% of 127,766 cells, utilization 69.5%
+scan shift, every chain               PASS     60 chains, longest 479 flops
+reset simulation, RTL and netlist     PASS     4,558 samples of the port handshakes, none unknown
+====================================  =======  ============================================================
+
+The hand-off views of run 21 were written by ``make views`` and read back by
+``make views-check`` on the same build (runs/views.rst). Pins agree in the LEF,
+DEF and GDS, the netlist view is proved equal to the RTL, the constraints views
+read sign-off's slack, and the timing models lie within 4.57 ps of the block at
+60 ports, always on the pessimistic side. With the views' own constraints,
+whose inputs have ideal edges, input hold reads -3.0 ps at SS; the integration
+notes list it.
+
+Figures of 1.3.1
+~~~~~~~~~~~~~~~~
+
+====================================  ==============================  ======================================
+target                                limit                           run 21 (run 20)
+====================================  ==============================  ======================================
+clock, SS, 15-year aging              1.35 GHz (740.7 ps)             setup +0.03 ps (+6.9), hold +9.9 ps
+hold at FF                            slack at least 0                +5.1 ps (+6.5)
+power, workload at TT                 at most 161 mW for 1.3          128.5 mW (127.9)
+logic cells after layout              at most 115,000 for 1.3         127,766, missed (124,280)
+global-route overflow                 no track over                   11 / 23, open (96 / 130)
+throughput and latency                512 cycles a tile, 16 cycles    128 x 4 lanes, 15 cycles
+data slew                             100 ps                          94.3 ps worst, at SS (91.7)
+clock slew at the registers           50 ps                           34.2 ps at TT (31.3)
+clock slew at every tree pin          50 ps                           47.3 ps worst, at SS (47.3)
+port register skew, gpu_clk           37.0 ps                         30.5 ps at SS (26.2)
+static IR drop                        3% per rail                     VDD 2.13%, VSS 1.88% (1.56%, 2.15%)
+DRC, routing, LVS                     no fault                        none in the judged rules
+outline                               75,816 um2, aspect 1.45-1.55    336.69 x 225.18 um, 1.495
+synthesis                             about 80,000 instances          84,297 cells (84,297)
+SLVT share                            at most 25%                     17.6% (21.0%)
+scan                                  chains of at most 500 flops     60 chains, longest 479
+coverage                              90% lines and branches          100%, 97.1%
+mutants                               85% all, 70% control            30 of 30, 20 of 20
+====================================  ==============================  ======================================
+
+The overflow is given at the end of the global route's first route and after
+the repairs on the global routes, which is the route that detailed routing
+starts from (release 1.2: 13 / 12).
+
+Open items of 1.3.1
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing ends 23 tracks over after its repairs, against 12 on 1.2;
+  the first route ends at 11 (1.2: 13). Most of what is left is the seam of
+  bank 3 in channel B, as on 1.0 to 1.2 (``signoff/pending``). The router
+  finishes with no fault.
+* Setup at SS is +0.03 ps, on the path from ``quad_valid`` to a clock gate's
+  enable that the tree sets: the mean register arrival rose from 314.3 to
+  325.7 ps at SS, for a reason not found.
+* The logic cells are 127,766, above the 115,000 aimed at for 1.3 and 3,486
+  more than 1.3, most of them hold buffers on the data inputs and cones that
+  setup repair rebuilt.
+
+The sign-off command found five of its checks not applicable to this block and
+ran none of them: frozen, antenna, rebuilt, levels and faults.
+
 Release 1.3
 -----------
 

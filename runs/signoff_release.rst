@@ -1,5 +1,89 @@
-Whole sign-off of runs 20, 18, 15 and 14
-========================================
+Whole sign-off of runs 21, 20, 18, 15 and 14
+============================================
+
+Run 21 (release 1.3.1)
+----------------------
+
+Run 21 is run 20's netlist with the global-route work of runs/congestion.rst. A build of the scripts and
+RTL of commit 4ad53b1 in a work folder went through the whole sign-off at ``-j 6`` with ``--record`` and
+wrote ``runs/signoff.csv``, which commit 470948b holds as the command wrote it. It ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean clone of commit 470948b, the release commit, with an empty build
+folder, in 81 minutes, and ended without an error. It built run 21 again, whose final DEF is byte
+for byte that of the work folder, and ran the whole sign-off at ``-j 4``, with CI's own run beside it for
+21 minutes and ``make views`` and ``make views-check`` beside our checks::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks then ran on the same build::
+
+    CLOCK TREE CHECK PASS   worst tree pin 47.3 ps at SS, 955 upper nets on M6 and M7
+    AGED TIMING PASS        func setup +0.0 ps at SS, hold +5.1 ps at FF, flop to flop +17.1 ps at SS
+    VT MIX PASS             SLVT 17.6% of 127,766 logic cells
+    SCAN SHIFT PASS         60 chains, 28,335 flops, lengths 76 to 479
+    RESET CHECK PASS        RTL and netlist, 4,558 samples each, none unknown
+
+Main figures, with run 20's in brackets:
+
+=====================================  ==================================================================
+figure                                 run 21
+=====================================  ==================================================================
+setup at SS, func                      +0.03 ps at ``u_reproject/u_counter_gate`` enable, from
+                                       ``quad_valid`` (+6.9)
+setup, TT and FF                       +98.4 ps and +141.9 ps (+97.1, +139.3)
+hold at FF, func                       +5.1 ps at ``u_fill/g_entry[2].ring_row[1]`` (+6.5)
+hold at SS                             +9.9 ps at ``u_writeback/port_data[114]`` (+13.4)
+setup in shift mode at SS              +5.34 ns (+5.37)
+power at the workload, TT              128.5 mW (127.9), macros 55.9 mW (56.0)
+clock arrival, mean of gpu_clk         325.7 ps at SS, 249.2 ps at TT, 208.1 ps at FF (314.3, 240.0, 200.1)
+port register skew                     30.5 ps at SS (26.2)
+clock slew at the registers            34.2 ps at TT (31.3)
+data slew                              0 pins over, worst 94.3 ps at SS (91.7)
+static IR drop                         VDD 2.13%, VSS 1.88% (1.56%, 2.15%)
+cells and area                         127,766 cells, 21,071 um2 of cells, 69.5% (124,280, 20,834, 69.2%)
+routed wire                            1.466 m (1.472 m)
+=====================================  ==================================================================
+
+The setup at SS has no margin: the path from ``quad_valid`` to the clock gate's enable is set by the tree
+(runs/congestion.rst). The sign-off command's reports of this run are in the clean build's
+``build/signoff/tru``, which is not kept in the repository.
 
 Run 20 (release 1.3)
 --------------------

@@ -1,9 +1,9 @@
-Hand-off views of runs 13 to 15, 18 and 20
-==========================================
+Hand-off views of runs 13 to 15, 18, 20 and 21
+==============================================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 20 first, then those of runs 18, 15, 14 and 13.
+gives the views of run 21 first, then those of runs 20, 18, 15, 14 and 13.
 
 Run 18 is the layout of release 1.2, run 15 with the routed ECO timed on sign-off's extraction
 (runs/hold_margin.rst). It holds 134,582 cells. Run 15 is the layout of release 1.1, run 14 with the
@@ -13,6 +13,62 @@ same RTL as run 13, with 134,236 cells and M8 supply straps 1.2 um wide at a 4.8
 Run 13 is the layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own
 views had been written by the flow's abstract step, which overwrote the flow's final SDC, and were never
 read back.
+
+Run 21 read-back
+----------------
+
+Run 21 is the layout of release 1.3.1, run 20's netlist with the M5 straps of a pair apart, the macros
+around channel A 4.8 um lower, the data inputs' hold repaired in a pass of its own and SLVT clock slew
+relays (runs/congestion.rst), with 127,766 cells. ``make views`` and ``make views-check`` ran on the work
+build of run 21, on which the sign-off command's recorded run had passed, and again on the build that
+``make signoff`` made from a clean clone of commit 470948b, the release commit, beside its own checks.
+Every check passed on both, with the same figures, and the files of the two builds are the same but for
+the GDS's date records and the date lines of the SPEF and SDC files. The views are written as for run 18.
+
+==========================  ==============================================  ==================================
+view                        read by, against                                result on run 21
+==========================  ==============================================  ==================================
+LEF pins and outline        our script with KLayout, against the DEF and    1,563 signal pins equal in LEF,
+                            the GDS (``views_pins.py``)                     DEF and GDS, in an outline of
+                                                                            336.690 x 225.180 um. Supply pins
+                                                                            46 of VDD and 47 of VSS on M8, 28
+                                                                            of each on M9. OBS on M1 to M7
+netlists                    each other, instance by instance                127,786 instances alike, and
+                            (``views_netlists.py``)                         149,625 taps, fill and decap cells
+                                                                            in the physical one only
+netlist                     equivalence check against the RTL               EQUIVALENT
+timing model, SS and FF     open timer, the model in a wrapper against      60 ports pass at each corner,
+                            the block's netlist and SPEF                    largest difference 4.57 ps at SS
+                                                                            and 4.48 ps at FF
+constraints, both modes     open timer on the netlist view and SPEF at SS   every name found. Func read
+                            (``views_sdc_check.tcl``)                       +0.0 ps setup and +9.9 ps hold,
+                                                                            as sign-off reads run 21
+pin order                   ``pin_order.py`` on the LEF view                1,563 pins, the same file as
+                                                                            ``doc/pin_order.csv``
+==========================  ==============================================  ==================================
+
+Every difference between a model and the block is on the pessimistic side. The largest of each interface
+in ps on run 21:
+
+=========  ========================  ========================  ========================  ========================
+interface  setup at SS               hold at SS                setup at FF               hold at FF
+=========  ========================  ========================  ========================  ========================
+quad       -4.43 ``quad_ready``      -2.47 ``quad_ready``      -4.40 ``quad_ready``      -2.40 ``quad_ready``
+fill       -4.30 ``fill_ready``      -2.64 ``fill_ready``      -4.34 ``fill_ready``      -2.70 ``fill_ready``
+shade      -4.07 ``shade_ready``     -2.02 ``shade_ready``     -3.89 ``shade_ready``     -2.08 ``shade_ready``
+result     -3.89 ``result[132]``     -2.18 ``result[132]``     -3.73 ``result[132]``     -2.16 ``result[132]``
+drain      -4.57 ``drain[128]``      -2.77 ``drain[128]``      -4.48 ``drain[128]``      -2.55 ``drain[128]``
+register   -2.16 ``reg_rdata[0]``    -1.06 ``reg_rdata[31]``   -2.18 ``reg_rdata[0]``    -1.07 ``reg_rdata[0]``
+=========  ========================  ========================  ========================  ========================
+
+The models put the mean ``gpu_clk`` register arrival at 318.0 ps at SS and 204.3 ps at FF (run 20: 306.7
+and 196.4 ps). The session that writes each timing view reads the view's own constraints, without the
+port driving cells, and printed setup +15.0 ps and hold -3.0 ps at SS and setup +146.4 ps and hold
+-1.4 ps at FF (run 20: +13.3 and +7.4 ps, +130.9 and -0.1 ps). Those constraints are not sign-off's:
+without the driving cells the inputs' transitions are ideal, and the fill and shade inputs' hold paths
+read shorter. Sign-off's constraints on the same netlist and SPEF read +9.9 ps of hold at SS (above). A
+chip that drives these inputs with sharper edges than the BUFx4 of the constraints should time them
+itself.
 
 Run 20 read-back
 ----------------
