@@ -102,7 +102,7 @@ Not met or open:
 * Setup at SS is +0.03 ps, against +6.9 ps on release 1.3, on the path from
   `quad_valid` to the enable of the clock gate `u_reproject/u_counter_gate`.
   The path has 97 ps of logic and loses the rest to the tree: the gate is
-  clocked at 110 ps while the input's budget counts from the mean register
+  clocked at 107 ps while the input's budget counts from the mean register
   arrival, which rose from 314.3 to 325.7 ps at SS with this layout, for a
   reason not found. The clock gates' enables were not restructured.
 * The logic cells are 127,766, above the 115,000 that release 1.3 aimed at
