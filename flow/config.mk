@@ -54,6 +54,7 @@ export PRE_RESIZE_TCL = $(BLOCK_FLOW)/design_repair.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/route_overflow.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_tree.tcl

@@ -16,7 +16,8 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pi
 PLACE_SCRIPTS = flow/port_registers.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/design_repair.tcl
 CTS_SCRIPTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_figures.tcl flow/scan_reorder.tcl \
     flow/hold_repair.tcl
-GRT_SCRIPTS = flow/layers.tcl flow/route_prepare.tcl flow/hold_repair.tcl flow/design_repair.tcl
+GRT_SCRIPTS = flow/layers.tcl flow/route_prepare.tcl flow/hold_repair.tcl flow/design_repair.tcl \
+    flow/route_overflow.tcl
 
 $(SYNTH_NETLIST): $(call content_stamp,synth,$(SYNTH_INPUTS))
 
