@@ -291,6 +291,34 @@ proc repair_clock_slew {round} {
     puts "ECO clock slew: [dict size $resized] tree cells made stronger in round $round"
 }
 
+# Clock gates whose enable misses setup
+# A gate is clocked near the root of the tree, while its enable comes from leaf registers or, at the front
+# end's counter gate, from quad_valid, whose budget counts from the mean register arrival. The gate's own
+# setup time is then a large share of what is left: 57 to 67 ps for the RVT ICGx1 at SS, about 20 ps more
+# than the SLVT cell of the same size and footprint. The repair leaves clock gates alone, because they are
+# kept off its cell list so that every gate comes from the RTL. A gate with less setup at its enable than
+# the repair aims at takes the SLVT cell here.
+# Run 21 passed sign-off at +0.03 ps on the counter gate's enable, and trial h2 of runs/congestion.rst
+# ended its ECO at -2.7 ps there.
+proc speed_up_clock_gates {round} {
+    set swapped {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(ICGx\d+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} continue
+        set enable [sta::find_pin "[$inst getName]/ENA"]
+        if {[get_property $enable slack_max] >= 10.0} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        lappend swapped [$inst getName]
+    }
+    foreach name $swapped {
+        puts "ECO clock gate: $name now SLVT (round $round)"
+    }
+    if {[llength $swapped]} {
+        set ::clock_tree_built 1
+        source $::env(BLOCK_SDC)
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # One round: repair on the extraction, route the touched nets again and extract once more
 proc eco_round {round} {
     set block [ord::get_db_block]
@@ -303,6 +331,7 @@ proc eco_round {round} {
         dict set before [$net getName] [pin_places $net]
     }
     global_route -start_incremental
+    speed_up_clock_gates $round
     if {$::clock_slew_repair} {
         repair_clock_slew $round
     }
