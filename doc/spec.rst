@@ -387,6 +387,14 @@ the fill port register, the fill buffer entries, the write transport registers,
 the bank write-data registers and the clock of every macro. Synchronizers sit
 behind ``synchronizer`` and ``reset_synchronizer``.
 
+A gate is clocked near the root of the tree, while its enable comes from
+registers at the leaves or from a port, so its own setup time (57 to 67 ps at
+SS for the RTL's RVT ``ICGx1``) takes a large share of what the enable path is
+left. The routed ECO therefore gives every gate with less than 10 ps of setup
+at its enable the SLVT cell of the same size and footprint, about 20 ps
+faster. On run 22 that is the front end's counter gate, whose enable comes
+from ``quad_valid``, and the gate of configuration bank 1.
+
 Each SRAM wrapper gates its macro's clock with the macro's chip enable (a
 register in the window and in the writeback), because the macro's Liberty
 charges its clock pin on every edge even while the chip enable is low, and the

@@ -31,6 +31,7 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 19     ECO, routed and filled  +2.0 ps    0         +7.1 ps    98          0     123,741    51,193 um2 69%  49c1736d3f02
 20     ECO, routed and filled  +5.7 ps    0         +7.1 ps    96 / 130    0     124,280    51,349 um2 69%  49c1736d3f02
 21     ECO, routed and filled  +1.3 ps    0         +5.1 ps    11 / 23     0     127,766    51,587 um2 69%  49c1736d3f02
+22     ECO, routed and filled  +1.7 ps    0         +7.0 ps    11 / 9      0     127,788    51,589 um2 69%  49c1736d3f02
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -49,7 +50,8 @@ wire parasitics (``STA-9772``). The figures of these runs are not comparable and
 (g) Global routing reports its overflow at the end of the first route and again after the repairs on
 the global routes, which is the route that detailed routing starts from. Runs 18, 20 and 21 give both
 (first / after the repairs); the other runs give one figure, and which one was not recorded, except that
-runs 19 and 20 gave the first route's.
+runs 19 and 20 gave the first route's. Run 22's second figure is read after the two more updates of the
+routes that ``flow/route_overflow.tcl`` adds.
 
 Run 14 is the layout of release 1.0 (commit 42e3902), built from an empty build folder by ``make
 signoff``. Run 15 is run 14 with the clock-tree slew repair in the routed ECO (commit 4b800dc), and the
@@ -83,6 +85,11 @@ the routed ECO's reading on sign-off's extraction, and its cells those of the wh
 which read setup +0.03 ps at SS and hold +5.1 ps at FF. Run 21 is the layout of release 1.3.1. Overflow
 is given in the form of note (g).
 
+Run 22 is run 21 with two more updates of the global routes after the last repair, which take the
+overflow after the repairs from 23 to 9 tracks, and with the routed ECO giving a clock gate whose enable
+misses setup the SLVT cell (``congestion.rst``). Sign-off's slack check read setup +1.97 ps at SS and hold
++7.14 ps at FF. Run 22 is the layout of release 1.3.2.
+
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
 
@@ -95,8 +102,8 @@ Records
   clock groups.
 * ``model.rst``: the protocol models.
 * ``electrical.rst``: run 13, the slew of the test_mode net and of the clock tree at SS.
-* ``congestion.rst``: where global routing overflows on run 14 and three attempts on it, and run 20's
-  overflow, its cause at the power straps, the trials and run 21.
+* ``congestion.rst``: where global routing overflows on run 14 and three attempts on it, run 20's
+  overflow, its cause at the power straps, the trials and runs 21 and 22.
 * ``clock_tree.rst``: the clock tree's slew and latency, four tree attempts and what the flow keeps.
 * ``power_grid.rst``: the power grid's via stacks, the DRC they broke and the IR drop.
 * ``slew.rst``: data slew at sign-off against the flow, the scan enable trees, slew repair after routing and the ECO margins.

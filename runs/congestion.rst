@@ -192,3 +192,62 @@ Not done or not found:
   near the mean arrival each time the constraints are read again after a clock change, and that
   register's early arrival at FF can differ by tens of ps from the last one's; this was not measured.
 * The trials marked not routed were judged on their global route alone, and a2 was stopped in its ECO.
+
+Release 1.3.2 (run 22)
+----------------------
+
+Run 21's after-repair figure of 23 tracks, against 12 on run 18, left the row open as a regression. The
+global-route log of run 21 shows where the figure comes from. The repairs at global route end with an
+update of the routes (``global_route -end_incremental``) after each repair step, and the last one, after
+power recovery, which changes no net, takes only three passes against the overflow::
+
+    after the first route          11 tracks
+    after slew and load repair     26 tracks
+    after setup and hold repair    31 tracks
+    after power recovery           23 tracks, three passes, overflow still falling
+
+The same figure also depends on the route as a whole. We routed the saved global-route databases of runs 18
+and 21 afresh, each in a session of its own with the flow's layers and clock-trunk rules, under three
+timing set-ups. The counts differ by far more than the two layouts do, while the share of the die that
+global routing fills beyond what detailed routing can take stays put, and is lower on run 21:
+
+=====================================  =====================  =====================
+route of every net, own session        run 18                 run 21
+=====================================  =====================  =====================
+SS and FF Liberty, flow constraints    10 tracks, 3.5%        18 tracks, 3.0%
+SS Liberty, flow constraints           168 tracks, 3.3%       12 tracks, 3.1%
+SS Liberty, clocks alone               14 tracks, 3.4%        17 tracks, 3.0%
+=====================================  =====================  =====================
+
+The percentage is the router's own figure of the die above 100% of what detailed routing can fill
+(``GRT-9011``). Every edge over its adjusted capacity, in every route of this section, still had free
+tracks (``GRT-9010``). The routes of this table were read for their overflow alone and not routed further.
+
+Trials. Each starts from run 21's clock tree database (the same hash) and goes through the routed ECO.
+
+=====  ==============================================  ===========  =============  ==================================
+trial  change from run 21                              first route  after repairs  routed ECO, SS setup / FF hold
+=====  ==============================================  ===========  =============  ==================================
+h1     every net routed afresh after the repairs, in   11           23             +0.9 ps / +7.1 ps
+       the same session
+h2     two more updates after the last repair          11           9              -2.7 ps / +7.1 ps
+h3     h2, and SLVT clock gates where an enable        11           9              +1.7 ps / +7.0 ps
+       misses setup in the routed ECO
+=====  ==============================================  ===========  =============  ==================================
+
+h1's fresh route ended where the updates had. In h2 the two more updates took the overflow from 23 to 9
+tracks, and two after them changed nothing (``flow/route_overflow.tcl`` runs four). h2's routed ECO then
+ended at -2.7 ps on the path from ``quad_valid`` to the enable of ``u_reproject/u_counter_gate``, the path
+that run 21 had passed at +0.03 ps. Every other end had at least +1.5 ps. The gate is clocked about 107 ps
+into the tree, its enable comes from an input whose budget counts from the mean register arrival, and its
+RVT ``ICGx1`` needs 57 to 67 ps of setup at SS. The SLVT cell of the same size and footprint needs about
+20 ps less. The repair cannot choose it, because no clock gate is on its cell list, so in h3 the ECO gives
+each gate whose enable has less than the repair's aim of 10 ps the SLVT cell (``flow/eco.tcl``). It
+swapped ``u_reproject/u_counter_gate`` and ``u_reproject/u_config_bank1_gate`` in its second round.
+
+h3 is run 22, the layout of release 1.3.2. The whole sign-off passed on it with setup +1.97 ps at SS, now
+on a fill input (``fill_data[58]`` into ``u_fill/beat_data[58]``), and hold +7.14 ps at FF. Its 9 tracks
+after the repairs lie on 9 edges, one track each. Three are vertical edges in channel B just south of
+bank 3's seam (x 170 to 176 um, y 78 to 80 um), one a vertical edge in channel A at bank 2's seam (x 77 um,
+y 78 um), and five are horizontal edges in channels A and B at y 23, 103, 105 and 206 um. The overflow row stays in ``signoff/pending``, because the limit allows no track
+over, but both figures are now below release 1.2's (11 against 13, and 9 against 12).
