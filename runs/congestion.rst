@@ -251,3 +251,28 @@ after the repairs lie on 9 edges, one track each. Three are vertical edges in ch
 bank 3's seam (x 170 to 176 um, y 78 to 80 um), one a vertical edge in channel A at bank 2's seam (x 77 um,
 y 78 um), and five are horizontal edges in channels A and B at y 23, 103, 105 and 206 um. The overflow row stays in ``signoff/pending``, because the limit allows no track
 over, but both figures are now below release 1.2's (11 against 13, and 9 against 12).
+
+Mean register arrival. Sign-off's mean ``gpu_clk`` arrival at SS rose from 314.3 ps on run 20 to 325.7 ps
+on run 21 (326.7 ps on run 22). We read both layouts' clock trees from their saved databases. At the end
+of the tree step, on the flow's estimated wires, run 21's registers were clocked earlier than run 20's, and
+on the routed layout later. The trunks above the leaves have the same length on both, while the tree
+builder made run 21's leaves fewer and wider, and their routed wire is a quarter longer:
+
+=========================================  ==============  ==============
+clock tree of gpu_clk and reg_clk          run 20          run 21
+=========================================  ==============  ==============
+mean register arrival, tree step, SS       341.2 ps        336.7 ps
+mean register arrival, routed, SS          351.2 ps        363.9 ps
+leaf nets                                  1,840           1,796
+leaf nets' half perimeter, tree step       38.4 mm         46.4 mm
+leaf nets' routed wire                     57.6 mm         71.6 mm
+trunk nets' routed wire                    51.7 mm         52.6 mm
+=========================================  ==============  ==============
+
+Arrivals here are the mean over the 28,267 ``gpu_clk`` registers with the functional constraints and the
+grade's late derates, on estimated wires at the tree step and on the views' SPEF once routed, so they
+stand above sign-off's mean. The tree builder sizes its leaves on wires estimated on M5, while only the
+trunks are held to M6 and M7 and the leaf nets take whatever signal layers the router gives them, so a
+wider leaf can cost more once routed than the builder counted. That agrees with the direction of the
+rise. The leaves' own delay was not timed apart from the rest of the tree, the layers of their wire were
+not read, and why the builder chose wider leaves on run 21's placement was not found.
