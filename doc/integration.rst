@@ -6,9 +6,9 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 21, the layout of release 1.3.1, read from the
+The figures are those of run 22, the layout of release 1.3.2, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
-another run. The release notes (doc/release.rst) give the verdict of run 21's
+another run. The release notes (doc/release.rst) give the verdict of run 22's
 whole sign-off run (see `Open items`_).
 
 Outline and pins
@@ -23,7 +23,7 @@ item          value
 ============  ==============================================================
 core          334.53 x 223.02 um (74,607 um2)
 die           336.69 x 225.18 um
-utilization   60.0% at RTL freeze (14,257 um2 of cells, 30,516 um2 of macros), 69.5% after routing (run 21)
+utilization   60.0% at RTL freeze (14,257 um2 of cells, 30,516 um2 of macros), 69.5% after routing (run 22)
 ============  ==============================================================
 
 Pins sit on the die edge, with each bus in bit order so that both neighbours
@@ -66,28 +66,28 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 21), with an ideal clock edge at the block's clock pin
+is read from them (run 22), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 690.9 ps at SS and must not change before 259.8 ps. The hold times
-are large because the block's registers are clocked about 318 ps after its pin
+arrive by 702.2 ps at SS and must not change before 246.9 ps. The hold times
+are large because the block's registers are clocked about 319 ps after its pin
 at SS (see `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             292 in   690.9              259.8             722.4              176.1
-``quad_ready``   1 out    606.9              466.2             376.7              290.0
-fill             513 in   798.8              241.8             805.1              172.7
-``fill_ready``   1 out    568.0              402.2             361.2              262.4
-shade            129 in   769.5              276.9             788.8              172.8
-``shade_ready``  1 out    551.3              406.0             347.9              256.5
-result           153 out  565.3              381.6             343.8              229.8
-``drain_ready``  1 in     780.7              250.2             788.4              166.8
-drain            258 out  601.7              389.2             360.0              239.1
-register         41 in    9,545.7            8.4               9,787.4            16.7
-register         33 out   455.8              233.4             227.7              126.7
+quad             292 in   702.2              246.9             728.7              169.9
+``quad_ready``   1 out    610.5              469.0             379.3              292.0
+fill             513 in   799.2              243.1             805.9              173.9
+``fill_ready``   1 out    571.4              404.4             363.9              264.4
+shade            129 in   771.5              274.1             790.7              173.2
+``shade_ready``  1 out    553.6              408.7             350.0              258.5
+result           153 out  565.4              382.6             345.7              230.6
+``drain_ready``  1 in     781.7              251.6             789.4              168.1
+drain            258 out  600.5              390.0             363.8              239.9
+register         41 in    9,546.0            8.4               9,787.6            16.7
+register         33 out   451.3              233.5             226.0              126.7
 ===============  =======  =================  ================  =================  ================
 
 Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:291]`` and
@@ -103,7 +103,7 @@ functional mode, both at 100 MHz in scan shift. They are asynchronous, and the
 only paths between them are the register port's synchronized handshake, so the
 chip needs no relation between them. Each clock pin must see a transition of
 50 ps at most, the grade's limit for clock nets, and loads its driver with about
-2.6 fF (SS) to 3.1 fF (FF) in run 21's timing views. The block's internal paths
+2.6 fF (SS) to 3.1 fF (FF) in run 22's timing views. The block's internal paths
 took 22 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of
 the chip's clocks.
 
@@ -114,18 +114,19 @@ point from which the port budgets count.
 ==========  ======  =====================  =============  ===========
 clock       corner  earliest               mean register  latest
 ==========  ======  =====================  =============  ===========
-gpu_clk     SS      192.2 ps               318.0 ps       393.0 ps
-gpu_clk     FF      121.1 ps               204.3 ps       255.7 ps
-reg_clk     SS      42.6 ps                49.8 ps        57.3 ps
-reg_clk     FF      28.2 ps                34.3 ps        40.0 ps
+gpu_clk     SS      192.9 ps               319.0 ps       394.4 ps
+gpu_clk     FF      121.8 ps               205.5 ps       256.2 ps
+reg_clk     SS      42.5 ps                49.8 ps        57.4 ps
+reg_clk     FF      28.1 ps                34.2 ps        40.0 ps
 ==========  ======  =====================  =============  ===========
 
 The window macros are clocked early on purpose, to give their inputs the 50 ps
 of hold they need, so they set the earliest arrival of ``gpu_clk``. The earliest
 and latest arrivals are the timing views' clock-tree arcs at the smallest clock
 transition, and the mean is read on the block's netlist and SPEF, both on run
-21. Against release 1.3 (run 20: 173.1, 306.7 and 388.2 ps at SS) the mean is
-11 ps later and the latest register 5 ps later; the cause was not found
+22. Against release 1.3 (run 20: 173.1, 306.7 and 388.2 ps at SS) the mean is
+12 ps later and the latest register 6 ps later. The tree's leaves became fewer
+and wider with release 1.3.1's placement, and their routed wire 24% longer
 (runs/congestion.rst). Against release 1.2 (run 18: 196.3, 327.2 and 438.8 ps
 at SS) the tree is shorter because it is built of SLVT buffers (the
 specification's clock tree section). Its tree was built by the layout tool from the pin and finished on the
@@ -139,8 +140,15 @@ Both resets are active low, asserted asynchronously and released through a
 synchronizer inside the block, two edges after the port rises. The chip must
 hold ``gpu_rst_n`` low for at least 4 ``gpu_clk`` cycles and ``reg_rst_n`` for
 at least 4 ``reg_clk`` cycles, and neither may glitch. In the timing views
-``gpu_rst_n`` has a setup arc to ``gpu_clk`` (184 to 225 ps at SS over the transitions of the view, run 21; 86 to 122 ps on run 20, and why it grew was not read) and
-arcs to the five stream readies and valids, which it clears at once.
+``gpu_rst_n`` has a setup arc to ``gpu_clk`` (190 to 217 ps at SS over the
+transitions of the view, run 22) and arcs to the five stream readies and
+valids, which it clears at once. The setup arc was 86 to 122 ps on run 20.
+It grew with the paths from ``gpu_rst_n`` through the test bypass of the reset
+synchronizers to the registers that hold each unit's reset (``reset_fill_n``
+and the others), which the constraints time under the reset's maximum delay of
+1,851 ps, so that the repair leaves their buffering slow. The path to
+``reset_fill_n`` arrived at 715 ps at SS on run 20 and at 833 ps on run 21,
+while the reset's paths to the synchronizers' clears stayed within 6 ps.
 
 ``gpu_rst_n`` alone clears the pipeline, the window ring state, the fill buffer,
 the writeback ring, the return buffer, the configuration registers and the
@@ -166,7 +174,7 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-The workload's power on run 21 is 128.5 mW at TT (release 1.3: 127.9 mW,
+The workload's power on run 22 is 128.5 mW at TT (release 1.3: 127.9 mW,
 release 1.2: 175.3 mW). The 20 macros take 55.9 mW of it, 28.0 mW of which is
 the specification's fixed figure for each macro, the registers 27.6 mW and the
 clock network 13.8 mW.
@@ -176,9 +184,9 @@ clock gate section). Note that the macros' Liberty gives the clock pin's energy
 with no condition on the chip enable, so the saving against release 1.2 rests
 on the real macros' idle clock energy being near zero. The static IR limit is
 3% of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
-levels add. The block's own analysis of run 21, at 128.5 mW with a bump array
+levels add. The block's own analysis of run 22, at 128.5 mW with a bump array
 at 50 um on its M9 straps, read 2.13% (14.9 mV) on VDD, the worst at a clock
-buffer at the west edge of channel A (74.7, 136.4 um), and 1.88% (13.2 mV) on
+buffer at the west edge of channel A (74.7, 136.4 um), and 1.91% (13.4 mV) on
 VSS. That leaves 0.87 points of the 3% on VDD for the chip's own drop up to the
 block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
 VSS straps stand half a pitch apart since release 1.3.1, which the chip does
@@ -188,7 +196,7 @@ Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 479 flops (run 21). Chain 59 holds the ``reg_clk``
+flops. The longest holds 479 flops (run 22). Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -263,34 +271,35 @@ DEF, because the hierarchy dividers in those names are not escaped.
 Open items
 ----------
 
-The figures are of run 21 unless said otherwise.
+The figures are of run 22 unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
-sign-off                      the release notes (doc/release.rst) give the verdict of run 21's
-                              whole sign-off run. Its slack is +0.03 ps of setup at SS, on the
-                              path from ``quad_valid`` to a clock gate's enable, and +5.1 ps of
-                              hold at FF. Hold inside a block has been seen to read 4 to 6 ps
-                              worse in flat timing at a top than alone, which +5.1 ps covers
-                              only in part; setup has no margin left for the chip
+sign-off                      the release notes (doc/release.rst) give the verdict of run 22's
+                              whole sign-off run. Its slack is +1.97 ps of setup at SS, on the
+                              fill input ``fill_data[58]``, and +7.1 ps of hold at FF. Hold
+                              inside a block has been seen to read 4 to 6 ps worse in flat
+                              timing at a top than alone, which +7.1 ps covers. Setup leaves
+                              the chip 2 ps at the fill inputs
 data slew                     0 pins over the 100 ps limit, worst 94.3 ps at SS
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 47.3 ps at
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 47.2 ps at
                               SS, and every upper net on M6 and M7 (our clock-tree check, on
                               sign-off's extraction)
-global route                  11 tracks over at the first route and 23 after the repairs on
-                              the global routes, mostly at the seam of bank 3 in channel B;
-                              the router finishes with no fault (see signoff/pending)
+global route                  11 tracks over at the first route and 9 after the repairs on
+                              the global routes, one on each of 9 edges, all with free tracks
+                              left, and both below release 1.2. The router finishes with no
+                              fault (see signoff/pending)
 IR drop                       2.13% (VDD) of 3% used by the block, which leaves 0.87 points
                               for the chip
-timing views                  within 4.6 ps of the block at 60 ports, on the pessimistic side
+timing views                  within 4.7 ps of the block at 60 ports, on the pessimistic side
 input hold, ideal edges       with the constraints of the timing views, whose inputs have no
-                              driving cell and so ideal transitions, hold reads -3.0 ps at SS
-                              at ``u_writeback/port_data[114]`` and -1.4 ps at FF at
-                              ``u_reproject/input_quad[172]`` (sign-off's constraints, with a
-                              BUFx4 driving each input, read at least +9.9 ps at SS and +5.1 ps at FF). A chip that
-                              drives the shade or quad inputs with edges sharper than a BUFx4's
-                              must time their hold itself
+                              driving cell and so ideal transitions, hold reads +0.1 ps at SS
+                              at ``u_writeback/port_data[102]`` and +1.8 ps at FF at
+                              ``u_fill/beat_data[369]`` (sign-off's constraints, with a BUFx4
+                              driving each input, read at least +12.4 ps at SS and +7.1 ps at
+                              FF). A chip that drives the shade or fill inputs with edges
+                              sharper than a BUFx4's has almost no hold margin there
 shift mode                    no timing view, the chip times shift from the netlist and SPEF
 SRAM layouts                  empty cells in the GDS
 ============================  ==================================================================

@@ -1,6 +1,126 @@
 TRU releases
 ============
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 of TRU is commit 8c41a25. It brings the global-route overflow
+after the repairs below release 1.2 and puts margin back on setup at SS, and
+keeps release 1.3's RTL, constraints and netlist, and with them its function,
+latency and throughput. The layout it builds is run 22 (runs/README.rst), and
+``make views`` writes the hand-off views from it (doc/integration.rst).
+runs/congestion.rst has the measurements and the trials.
+
+Against 1.3.1 the layout changes in two places:
+
+* global routing updates its routes twice more after the last repair
+  (``flow/route_overflow.tcl``). The update after power recovery had stopped
+  after three passes with the overflow still falling, at 23 tracks on run 21,
+  and the two more updates take it to 9;
+* the routed ECO gives a clock gate whose enable has less than 10 ps of setup
+  the SLVT cell of the same size and footprint (``flow/eco.tcl``). The gates
+  are clocked near the root of the tree, and the RVT gate's 57 to 67 ps of
+  setup at SS decided the path from ``quad_valid`` to
+  ``u_reproject/u_counter_gate``, which run 21 passed at +0.03 ps and the
+  layout with the new routes failed at -2.7 ps. On run 22 the counter gate and
+  ``u_reproject/u_config_bank1_gate`` took the SLVT cell.
+
+Sign-off of 1.3.2
+~~~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the build of run 22, made
+from the scripts and RTL of commit fc4aa2a, and wrote ``runs/signoff.csv``,
+which commit 8c41a25 holds as the command wrote it. ``make signoff`` then ran
+once from a clean checkout of commit 8c41a25 with an empty build folder. It
+built run 22 from synthesis to GDS, ran the whole sign-off and then our own
+checks. The sign-off command's summary::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.001974 hold_slack_ns=0.00714 power_mw=128.53 synth_cells=84277
+          cell_area_um2=21073 die_area_um2=75816 die_aspect=1.4952 tile_throughput=512
+
+It took 76 minutes, and its final DEF is byte for byte that of the work build.
+
+The worst setup path at SS runs from the fill input ``fill_data[58]`` into
+``u_fill/beat_data[58]`` (+1.97 ps), and the worst path from a flop to a flop
+from ``u_crossbar/tap_ctx[40]`` into ``g_lane[3].u_filter/row_top[28]``
+(+15.6 ps). The worst hold path at FF runs from ``u_window/footprint[256]``
+into ``u_crossbar/carry_words[256]`` (+7.1 ps). runs/signoff_release.rst gives
+every check's line.
+
+Our own checks on 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran our checks on run 22 after the sign-off command, and all
+five pass.
+
+====================================  =======  ============================================================
+check                                 result   figures
+====================================  =======  ============================================================
+clock tree slew and layers            PASS     worst tree pin 47.2 ps at SS, 43.4 ps at FF, 43.5 ps at TT;
+                                               all 956 upper clock nets on M6 and M7
+aged timing, both modes, SS and FF    PASS     functional setup +2.0 ps at SS, hold +7.1 ps at FF, flop
+                                               to flop +15.6 ps at SS
+Vt mix                                PASS     SLVT 17.6% of 127,788 cells
+scan shift, every chain               PASS     60 chains, longest 479 flops
+reset simulation, RTL and netlist     PASS     4,558 samples of the port handshakes, none unknown
+====================================  =======  ============================================================
+
+The hand-off views of run 22 were written by ``make views`` and read back by
+``make views-check`` on the same build (runs/views.rst). Pins agree in the LEF,
+DEF and GDS, the netlist view is proved equal to the RTL, the constraints views
+read sign-off's slack, and the timing models lie within 4.70 ps of the block at
+60 ports, always on the pessimistic side. With the views' own constraints,
+whose inputs have ideal edges, input hold reads +0.1 ps at SS and +1.8 ps at
+FF (1.3.1: -3.0 and -1.4 ps).
+
+Figures of 1.3.2
+~~~~~~~~~~~~~~~~
+
+====================================  ==============================  ======================================
+target                                limit                           run 22 (run 21)
+====================================  ==============================  ======================================
+clock, SS, 15-year aging              1.35 GHz (740.7 ps)             setup +1.97 ps (+0.03), hold +12.4 ps
+hold at FF                            slack at least 0                +7.1 ps (+5.1)
+power, workload at TT                 at most 161 mW for 1.3          128.5 mW (128.5)
+logic cells after layout              at most 115,000 for 1.3         127,788, missed (127,766)
+global-route overflow                 no track over                   11 / 9, open (11 / 23)
+throughput and latency                512 cycles a tile, 16 cycles    128 x 4 lanes, 15 cycles
+data slew                             100 ps                          94.3 ps worst, at SS (94.3)
+clock slew at the registers           50 ps                           34.4 ps at TT (34.2)
+clock slew at every tree pin          50 ps                           47.2 ps worst, at SS (47.3)
+port register skew, gpu_clk           37.0 ps                         30.7 ps at SS (30.5)
+static IR drop                        3% per rail                     VDD 2.13%, VSS 1.91% (2.13%, 1.88%)
+DRC, routing, LVS                     no fault                        none in the judged rules
+outline                               75,816 um2, aspect 1.45-1.55    336.69 x 225.18 um, 1.495
+synthesis                             about 80,000 instances          84,297 cells (84,297)
+SLVT share                            at most 25%                     17.6% (17.6%)
+scan                                  chains of at most 500 flops     60 chains, longest 479
+coverage                              90% lines and branches          100%, 97.1%
+mutants                               85% all, 70% control            30 of 30, 20 of 20
+====================================  ==============================  ======================================
+
+The overflow is given at the end of the global route's first route and after
+the repairs on the global routes and the two more updates, which is the route
+that detailed routing starts from (release 1.2: 13 / 12).
+
+Open items of 1.3.2
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing ends 9 tracks over after its repairs (1.2: 12) and 11 after
+  its first route (1.2: 13), one track on each edge and every edge with free
+  tracks left. The limit allows none, so the row stays in ``signoff/pending``.
+  The router finishes with no fault.
+* Setup at SS is +1.97 ps, on a fill input whose budget counts from the mean
+  register arrival. That arrival rose from 314.3 ps on 1.3 to 325.7 ps on
+  1.3.1 (326.7 ps on 1.3.2) with fewer and wider leaves of the clock tree,
+  whose routed wire is 24% longer. Why the tree builder chose them was not
+  found (runs/congestion.rst).
+* The logic cells are 127,788, above the 115,000 aimed at for 1.3.
+
+The sign-off command found five of its checks not applicable to this block and
+ran none of them: frozen, antenna, rebuilt, levels and faults.
+
 Release 1.3.1
 -------------
 

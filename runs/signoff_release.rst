@@ -1,5 +1,84 @@
-Whole sign-off of runs 21, 20, 18, 15 and 14
-============================================
+Whole sign-off of runs 22, 21, 20, 18, 15 and 14
+===============================================
+
+Run 22 (release 1.3.2)
+----------------------
+
+Run 22 is run 21's netlist with two more updates of the global routes after the last repair and the SLVT
+clock gates of the routed ECO (congestion.rst). A build of the scripts and RTL of commit fc4aa2a in a work
+folder went through the whole sign-off at ``-j 6`` with ``--record`` and wrote ``runs/signoff.csv``, which
+commit 8c41a25 holds as the command wrote it. It ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean clone of commit 8c41a25, the release commit, with an empty build
+folder, in 76 minutes, and ended without an error. It built run 22 again, whose final DEF is byte for byte
+that of the work folder, and ran the whole sign-off at ``-j 4``, with CI's own run beside it for 19
+minutes::
+
+    PASS  lock         3 of 3 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks then ran on the same build::
+
+    CLOCK TREE CHECK PASS   worst tree pin 47.2 ps at SS, 956 upper nets on M6 and M7
+    AGED TIMING PASS        func setup +2.0 ps at SS, hold +7.1 ps at FF, flop to flop +15.6 ps at SS
+    VT MIX PASS             SLVT 17.6% of 127,788 logic cells
+    SCAN SHIFT PASS         60 chains, 28,335 flops, lengths 76 to 479
+    RESET CHECK PASS        RTL and netlist, 4,558 samples each, none unknown
+
+Main figures, with run 21's in brackets:
+
+=====================================  ==================================================================
+figure                                 run 22
+=====================================  ==================================================================
+setup at SS, func                      +1.97 ps at ``u_fill/beat_data[58]``, from ``fill_data[58]`` (+0.03)
+setup, TT and FF                       +97.3 ps and +141.5 ps (+98.4, +141.9)
+hold at FF, func                       +7.1 ps at ``u_crossbar/carry_words[256]`` (+5.1)
+hold at SS                             +12.4 ps at ``u_writeback/port_data[102]`` (+9.9)
+setup in shift mode at SS              +5.34 ns (+5.34)
+power at the workload, TT              128.5 mW (128.5), macros 55.9 mW (55.9)
+clock arrival, mean of gpu_clk         326.7 ps at SS, 250.3 ps at TT, 209.3 ps at FF (325.7, 249.2, 208.1)
+port register skew                     30.7 ps at SS (30.5)
+clock slew at the registers            34.4 ps at TT (34.2)
+data slew                              0 pins over, worst 94.3 ps at SS (94.3)
+static IR drop                         VDD 2.13%, VSS 1.91% (2.13%, 1.88%)
+cells and area                         127,788 cells, 21,073 um2 of cells (127,766, 21,071)
+=====================================  ==================================================================
 
 Run 21 (release 1.3.1)
 ----------------------

@@ -1,9 +1,9 @@
-Hand-off views of runs 13 to 15, 18, 20 and 21
-==============================================
+Hand-off views of runs 13 to 15, 18 and 20 to 22
+================================================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 21 first, then those of runs 20, 18, 15, 14 and 13.
+gives the views of run 22 first, then those of runs 21, 20, 18, 15, 14 and 13.
 
 Run 18 is the layout of release 1.2, run 15 with the routed ECO timed on sign-off's extraction
 (runs/hold_margin.rst). It holds 134,582 cells. Run 15 is the layout of release 1.1, run 14 with the
@@ -13,6 +13,58 @@ same RTL as run 13, with 134,236 cells and M8 supply straps 1.2 um wide at a 4.8
 Run 13 is the layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own
 views had been written by the flow's abstract step, which overwrote the flow's final SDC, and were never
 read back.
+
+Run 22 read-back
+----------------
+
+Run 22 is the layout of release 1.3.2, run 21 with two more updates of the global routes and the SLVT
+clock gates of the routed ECO (runs/congestion.rst), with 127,788 cells. ``make views`` (5 minutes) and
+``make views-check`` (5 minutes) ran on the build that ``make signoff`` made from a clean clone of commit
+8c41a25, the release commit, after its sign-off and our checks had passed. Every check passed. The views
+are written as for run 18.
+
+==========================  ==============================================  ==================================
+view                        read by, against                                result on run 22
+==========================  ==============================================  ==================================
+LEF pins and outline        our script with KLayout, against the DEF and    1,563 signal pins equal in LEF,
+                            the GDS (``views_pins.py``)                     DEF and GDS, in an outline of
+                                                                            336.690 x 225.180 um. Supply pins
+                                                                            46 of VDD and 47 of VSS on M8, 28
+                                                                            of each on M9. OBS on M1 to M7
+netlists                    each other, instance by instance                127,808 instances alike, and
+                            (``views_netlists.py``)                         149,610 taps, fill and decap cells
+                                                                            in the physical one only
+netlist                     equivalence check against the RTL               EQUIVALENT
+timing model, SS and FF     open timer, the model in a wrapper against      60 ports pass at each corner,
+                            the block's netlist and SPEF                    largest difference 4.70 ps at SS
+                                                                            and 4.54 ps at FF
+constraints, both modes     open timer on the netlist view and SPEF at SS   every name found. Func read
+                            (``views_sdc_check.tcl``)                       +2.0 ps setup and +12.4 ps hold,
+                                                                            as sign-off reads run 22
+pin order                   ``pin_order.py`` on the LEF view                1,563 pins, the same file as
+                                                                            ``doc/pin_order.csv``
+==========================  ==============================================  ==================================
+
+Every difference between a model and the block is on the pessimistic side. The largest of each interface
+in ps on run 22:
+
+=========  ========================  ========================  ========================  ========================
+interface  setup at SS               hold at SS                setup at FF               hold at FF
+=========  ========================  ========================  ========================  ========================
+quad       -4.53 ``quad_ready``      -2.58 ``quad_ready``      -4.50 ``quad_ready``      -2.47 ``quad_ready``
+fill       -4.44 ``fill_ready``      -2.70 ``fill_ready``      -4.46 ``fill_ready``      -2.79 ``fill_ready``
+shade      -4.17 ``shade_ready``     -2.07 ``shade_ready``     -3.98 ``shade_ready``     -2.13 ``shade_ready``
+result     -3.79 ``result[132]``     -2.29 ``result[132]``     -3.78 ``result[132]``     -2.19 ``result[132]``
+drain      -4.70 ``drain[128]``      -2.80 ``drain[128]``      -4.54 ``drain[128]``      -2.60 ``drain[128]``
+register   -2.41 ``reg_rdata[0]``    -1.08 ``reg_ack``         -1.95 ``reg_rdata[0]``    -1.11 ``reg_rdata[0]``
+=========  ========================  ========================  ========================  ========================
+
+The models put the mean ``gpu_clk`` register arrival at 319.0 ps at SS and 205.5 ps at FF (run 21: 318.0
+and 204.3 ps). The session that writes each timing view reads the view's own constraints, without the
+port driving cells, and printed setup +13.7 ps and hold +0.1 ps at SS and setup +145.0 ps and hold
++1.8 ps at FF (run 21: +15.0 and -3.0 ps, +146.4 and -1.4 ps). With those ideal input edges the hold of
+the shade and fill inputs is met on run 22, by 0.1 ps at ``u_writeback/port_data[102]``, and sign-off's
+constraints read +12.4 ps there at SS.
 
 Run 21 read-back
 ----------------
