@@ -276,3 +276,23 @@ trunks are held to M6 and M7 and the leaf nets take whatever signal layers the r
 wider leaf can cost more once routed than the builder counted. That agrees with the direction of the
 rise. The leaves' own delay was not timed apart from the rest of the tree, the layers of their wire were
 not read, and why the builder chose wider leaves on run 21's placement was not found.
+
+Trial i1 tested whether narrower leaves bring the tree earlier. It is run 22's placement with the sink
+clusters of the tree limited to 20 um across (``-sink_clustering_max_diameter 20``), about run 20's mean
+leaf span, taken through global route and the routed ECO. The tree builder then made 3,403 leaves, and
+the extra level cost more than the shorter leaves saved:
+
+=========================================  ==============  ==============
+figure, after the routed ECO               run 22          trial i1
+=========================================  ==============  ==============
+mean register arrival, routed, SS          365.0 ps        388.0 ps
+leaf nets, routed wire                     1,796, 71.6 mm  3,403, 44.5 mm
+trunk nets, routed wire                    936, 52.7 mm    1,245, 69.2 mm
+ECO setup at SS / hold at FF               +1.7 / +7.0 ps  +8.6 / +1.7 ps
+global-route overflow, first / after       11 / 9          16 / 15
+logic cells                                127,788         129,901
+=========================================  ==============  ==============
+
+The arrivals are read as in the table above, on each layout's ECO extraction. i1 is not kept: its hold
+at FF is below release 1.2's 2.5 ps, and it has more cells and more overflow. Its setup gain comes with
+the later tree, because the port budgets count from the mean register arrival.
