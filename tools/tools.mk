@@ -24,10 +24,12 @@ $(shell mkdir -p $(SYNTH_DIR); echo '$(RTL_PARAMETERS)' | cmp -s - $(SYNTH_PARAM
 SYNTH_SCRIPTS = tools/synth.tcl
 # Synthesis reads a snapshot of the RTL, which the equivalence check reads too, so that an edit made while
 # the flow runs cannot split the two. sources.sha256 names the RTL of every figure after it.
+# SYNTH_SOURCE is the folder that holds the RTL: the project, or the patched copy of release 1.4.1.
+SYNTH_SOURCE ?= .
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
 $(SYNTH_NETLIST):
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)
-	tar cf - $(RTL_FILES) | tar xf - -C $(SYNTH_DIR)
+	tar cf - -C $(SYNTH_SOURCE) $(RTL_FILES) | tar xf - -C $(SYNTH_DIR)
 	cd $(SYNTH_DIR) && sha256sum $(RTL_FILES) > sources.sha256
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=tru SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_PARAMETERS="$(RTL_PARAMETERS)" \
 	SYNTH_SDC=constraints/tru_synth.sdc SYNTH_DIR=$(SYNTH_DIR) SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_THREADS=$(THREADS) \
