@@ -178,6 +178,17 @@ puts "Macro clocks: $index macros on $feeder feeders, $relays relays"
 global_connect
 set_dont_touch [get_cells {macro_clock_* macro_group_* macro_relay_* macro_feed_*}]
 
+# The spare flops were left free for the tree builder and the chain order (flow/spare_cells.tcl). From here
+# on no repair may resize them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "Spare cells: $spare_flops spare flops kept from repair"
+
 # Port budgets now follow the tree, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)

@@ -9,17 +9,18 @@ STAMPS = $(LAYOUT_WORK)/stamps
 content_stamp = $(shell mkdir -p $(STAMPS); sha256sum $(2) | cmp -s - $(STAMPS)/$(1).sha256 || \
     sha256sum $(2) > $(STAMPS)/$(1).sha256)$(STAMPS)/$(1).sha256
 
-SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_PARAMETER_FILE) $(SYNTH_SCRIPTS) constraints/grade.tcl \
+SYNTH_INPUTS = $(if $(filter .,$(SYNTH_SOURCE)),$(RTL_FILES),$(addprefix $(SYNTH_SOURCE)/,$(RTL_FILES))) $(SYNTH_PARAMETER_FILE) $(SYNTH_SCRIPTS) constraints/grade.tcl \
     constraints/tru_func.sdc constraints/tru_synth.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/layers.tcl \
     flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/port_registers.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/design_repair.tcl
+PLACE_SCRIPTS = flow/port_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/design_repair.tcl
 CTS_SCRIPTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_figures.tcl flow/scan_reorder.tcl \
     flow/hold_repair.tcl
 GRT_SCRIPTS = flow/layers.tcl flow/route_prepare.tcl flow/hold_repair.tcl flow/design_repair.tcl \
     flow/route_overflow.tcl
 
-$(SYNTH_NETLIST): $(call content_stamp,synth,$(SYNTH_INPUTS))
+SYNTH_STAMP ?= synth
+$(SYNTH_NETLIST): $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS))
 
 # A changed stage removes that stage's first database, so the stage and every later one are made again.
 $(LAYOUT_WORK)/floorplan.scripts: $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS))

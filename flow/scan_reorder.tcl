@@ -251,6 +251,9 @@ dict for {chain units} $chain_order {
     foreach unit $units {
         if {[llength $unit] != 1} continue
         set inst [lindex $unit 0]
+
+        # Spare flops are kept from repair from here on, so no buffer could go between one and a port.
+        if {[string match spare_* [$inst getName]]} continue
         set offset [expr {abs([clock_arrival $inst] - $mean)}]
         if {[gated [[$inst findITerm CLK] getNet]]} {
             set offset [expr {$offset + 1000.0}]

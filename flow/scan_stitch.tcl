@@ -7,6 +7,9 @@
 # synchronizer's first stage is always followed by its second stage, so no chain ends on a first stage and a
 # first stage drives nothing but its second stage.
 
+# Spare cells come first, so that their flops join the chains (flow/spare_cells.tcl).
+source $::env(BLOCK_FLOW)/spare_cells.tcl
+
 # The flow sources this file inside a procedure, so the procedures below share these as globals.
 global block follower
 set block [ord::get_db_block]
