@@ -188,6 +188,41 @@ proc worst_pin_slew {net} {
     return $worst
 }
 
+proc behind_clock_gate {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Loads of a net in groups that lie within 30 um of the group's first load
+proc load_groups {iterms} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set groups {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] -> x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index 0] gx gy
+            if {abs($x - $gx) + abs($y - $gy) <= 30 * $micron} {
+                lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list [list $x $y] [list $iterm]]
+        }
+    }
+    lmap group $groups { lindex $group 1 }
+}
+
 proc repair_clock_slew {round} {
     set nets [clock_tree_nets]
     set resized {}
@@ -211,6 +246,10 @@ proc repair_clock_slew {round} {
             }
             # Clock gates keep the size that the RTL gives them, and the macros' clock feeders stay as placed.
             if {$driver eq "" || [$driver isDoNotTouch] || [regexp {^ICG} [[$driver getMaster] getName]]} continue
+
+            # Nor is the first buffer behind a clock gate made stronger, because the gate could not drive
+            # it: on the layout with spare cells a BUFx24 there put the gate's own output at 59.9 ps.
+            if {[behind_clock_gate $driver]} continue
             set master [stronger_master [[$driver getMaster] getName]]
             if {$master eq ""} continue
             $driver swapMaster $master
@@ -250,29 +289,36 @@ proc repair_clock_slew {round} {
             set far_slew [expr {max($far_slew, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
         }
         if {$far_slew - $driver_slew < 10.0} continue
+
+        # Far loads on opposite sides of the driver get a buffer each. One buffer at the middle of all
+        # of them stood beside the driver and was added again in every round (spare-cell layout, the
+        # writeback's port gate with loads 90 um north and south of it).
         lassign [$driver getAvgXY] -> x0 y0
-        set xs 0.0
-        set ys 0.0
-        set names {}
-        foreach iterm $far {
-            lassign [$iterm getAvgXY] -> x y
-            set xs [expr {$xs + $x}]
-            set ys [expr {$ys + $y}]
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
         set micron [[ord::get_db_block] getDbUnitsPerMicron]
-        set x [expr {($x0 + $xs / [llength $far]) / 2.0 / $micron}]
-        set y [expr {($y0 + $ys / [llength $far]) / 2.0 / $micron}]
-        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $names] \
-            -location [list $x $y] -buffer_name clkslew -net_name clkslew_net]
-        set new_net [[$buffer findITerm Y] getNet]
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $new_net setNonDefaultRule [$net getNonDefaultRule]
+        foreach group [load_groups $far] {
+            set xs 0.0
+            set ys 0.0
+            set names {}
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] -> x y
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set x [expr {($x0 + $xs / [llength $group]) / 2.0 / $micron}]
+            set y [expr {($y0 + $ys / [llength $group]) / 2.0 / $micron}]
+            set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $names] \
+                -location [list $x $y] -buffer_name clkslew -net_name clkslew_net]
+            set new_net [[$buffer findITerm Y] getNet]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $new_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+            $new_net setSigType CLOCK
+            {*}$::env(NET_LAYERS_COMMAND) M6-M7 [get_nets [$new_net getName]]
+            puts [format "ECO clock slew: %s buffered at (%.1f, %.1f) for %d loads over the aim" [$net getName] $x $y \
+                [llength $group]]
+            incr added
         }
-        $new_net setSigType CLOCK
-        {*}$::env(NET_LAYERS_COMMAND) M6-M7 [get_nets [$new_net getName]]
-        puts [format "ECO clock slew: %s buffered at (%.1f, %.1f) for %d loads over the aim" [$net getName] $x $y [llength $far]]
-        incr added
     }
     puts "ECO clock slew: $added buffers added on long tree wires in round $round"
 
