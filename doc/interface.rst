@@ -100,7 +100,8 @@ bits          field
 [289]         first tile of a tile column
 [290]         last tile of a tile column
 [291]         first tile of a frame
-[303:292]     reserved, send 0
+[292]         history invalid (release 1.4.1; reserved in release 1.4)
+[303:293]     reserved, send 0
 ============  ==========================================================
 
 Motion is in pixels from the current pixel to its position in last frame's
@@ -108,6 +109,14 @@ history, so positive y points down. Bits 289 to 291 are meaningful on a tile's
 first quad only. TRU counts quads, tiles and column position itself and follows
 its own counts. It compares bits 288 to 290 with them on every quad, and any
 difference sets ``STATUS.sequence_error``. Bit 291 is not checked.
+
+History invalid (bit 292) is read on a tile's first quad only and is ignored
+on the other quads. The pre-pass sets it on the first tile of a new view, so
+that no tile of that view is matched against the old view's history. A tile
+taken with it at 1 reshades every pixel with reason 1, as ``CONTROL.enable``
+at 0 does, and sets ``STATUS.history_invalid_seen``. Like the configuration,
+it applies to the whole tile. Release 1.4 ignores the bit, and a pre-pass that
+sends 0 there sees no difference between the releases.
 
 ``quad_ready`` is low while the history rows or the writeback position that
 the next quad needs are not yet available (see the plan, Admission). It does
@@ -221,16 +230,24 @@ index  name              access  reset       fields
 3      COLOR_TOLERANCE   RW      0x00000010  [10:0] accepted distance outside the color bounds, in codes
 4      MAX_AGE           RW      0x00000040  [7:0] history of this age or older is reshaded; writes are clamped to 1 to 254
 5      RATE_THRESHOLDS   RW      0x30201008  [6:0] T1, [14:8] T2, [22:16] T3, [30:24] T4
-6      STATUS            R/W1C   0x00000002  [0] sequence_error, sticky, write 1 to clear; [1] idle (read only)
+6      STATUS            R/W1C   0x00000002  [0] sequence_error, sticky, write 1 to clear; [1] idle (read only); [2] history_invalid_seen, sticky, write 1 to clear (release 1.4.1)
 7      TILE_COUNT        R       0           tiles whose last result has left, wraps
 8      RESHADE_COUNT     R       0           reshaded pixels, wraps
-9      ID                R       0x54520n01  n = LANES
+9      ID                R       0x54520n02  n = LANES; [7:0] revision, 0x01 in release 1.4 and 0x02 in release 1.4.1
 =====  ================  ======  ==========  ===============================================
 
 Unused bits read 0. ``reg_rdata`` is 0 after a write. ``TILE_COUNT``,
 ``RESHADE_COUNT`` and ``STATUS.idle`` may show an event one cycle after it.
 ``STATUS.idle`` is 1 when no quad is in the pipeline and
 every taken quad has drained.
+
+``STATUS.history_invalid_seen`` is set at most two ``gpu_clk`` cycles after the
+edge that takes the tile's first quad. A clearing write that reaches the bit in
+a later cycle clears it, and one in the same or an earlier cycle leaves it set.
+Seen from the ports, a tile whose first quad is taken two or more ``gpu_clk``
+cycles before the clearing request is registered on ``reg_clk`` is cleared, one
+taken after ``reg_ack`` rises stays set, and in between either result is
+correct.
 
 Configuration registers 0 and 2 to 5 are sampled when a tile's first quad is
 taken, and the whole tile uses the sampled values. ``COLUMN_TILES`` is sampled
@@ -253,6 +270,8 @@ Where requests meet
    * - register access and ``gpu_rst_n``
      - an access already acknowledged completes once with its data; a request that reaches the gpu_clk side two or more ``gpu_clk`` cycles after ``gpu_rst_n`` is asserted is served after the reset ends, against reset values; one that reaches it within those two cycles may be served before the reset (a read returns the old value, a write is then undone by the reset)
    * - a sequence error in the cycle of a write that clears it
+     - the bit stays set
+   * - a tile taken with history invalid in the cycle of a write that clears ``STATUS.history_invalid_seen``
      - the bit stays set
    * - register access and ``reg_rst_n``
      - ``reg_ack`` falls at once; a write in flight is applied whole or not at all (free); the master starts again after the reset

@@ -66,6 +66,9 @@ tile's configuration does not. The front end keeps two copies, loads copy
 ``G mod 2`` when tile ``G``'s first quad is taken, and each quad carries that one
 bit. A tile has 128 quads and the pipeline 15 stages, so at most two tiles are
 in flight and a copy is never reloaded under a quad that still needs it.
+From release 1.4.1 the history-invalid bit (``quad_data[292]``) is part of the
+tile's configuration. It is taken from the tile's first quad and applies to all
+128 quads of the tile, whatever the bit is on the others.
 The lanes and the rate select sit at the east side and read a register copy of
 both banks, loaded every cycle near them. A bank is first used by its tile's
 first quad at stage 13, long after the bank was loaded, so the copy is always
@@ -97,7 +100,8 @@ on.
 
 A pixel also gets reason 1 when one of its tap rows lies in a virtual band
 (above the column's first tile or below its last, see `Tile columns`_), when
-one of its four tap records has age 255, or when ``CONTROL.enable`` is 0.
+one of its four tap records has age 255, when ``CONTROL.enable`` is 0, or (from
+release 1.4.1) when its tile was taken with history invalid.
 
 History window
 --------------
