@@ -6,7 +6,9 @@ import collections
 import csv
 import math
 import re
+import struct
 import sys
+import zlib
 
 UNITS = [
     ("register port and front end", re.compile(r"^(u_register_port|u_config|u_reproject|u_gpu_reset|u_west_port_reset|u_east_port_reset|u_reg_reset|u_handshake_reset|u_gpu_hold)/")),
@@ -62,21 +64,76 @@ def nearest(points, x, y, grid, size):
         ring += 1
 
 
+COLOURS = {
+    "register port and front end": (60, 200, 60), "fill strip": (220, 200, 0), "channel A": (0, 180, 200),
+    "channel B": (0, 180, 200), "crossbar and filter field": (200, 0, 200), "tests and rate select": (0, 110, 0),
+    "writeback strip": (120, 40, 140),
+}
+
+
+def picture(path, die, macros, logic, spares, width=800):
+    """Units' cells as dots in their colours, macro outlines in grey, spare cells as white squares."""
+    x0, y0, x1, y1 = die
+    scale = (width - 1) / (x1 - x0)
+    height = int((y1 - y0) * scale) + 1
+    pixels = bytearray(width * height * 3)
+
+    def put(x, y, colour, size=0):
+        px, py = int((x - x0) * scale), height - 1 - int((y - y0) * scale)
+        for i in range(px - size, px + size + 1):
+            for j in range(py - size, py + size + 1):
+                if 0 <= i < width and 0 <= j < height:
+                    pixels[3 * (j * width + i): 3 * (j * width + i) + 3] = bytes(colour)
+
+    for name, x, y, area in logic:
+        unit = unit_of(name, x)
+        if unit:
+            put(x, y, COLOURS[unit])
+    for mx0, my0, mx1, my1 in macros:
+        steps = int(max(mx1 - mx0, my1 - my0) * scale) + 1
+        for k in range(steps + 1):
+            t = k / steps
+            for x, y in ((mx0 + t * (mx1 - mx0), my0), (mx0 + t * (mx1 - mx0), my1), (mx0, my0 + t * (my1 - my0)), (mx1, my0 + t * (my1 - my0))):
+                put(x, y, (160, 160, 160))
+    for name, master, x, y, area in spares:
+        put(x, y, (255, 255, 255), 1)
+    raw = b"".join(b"\0" + bytes(pixels[3 * width * row: 3 * width * (row + 1)]) for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells")
+    parser.add_argument("--picture", help="PNG of the spare cells over the units")
     args = parser.parse_args()
     logic = []
     spares = []
+    macros = []
+    die = None
     with open(args.cells) as handle:
         for row in csv.DictReader(handle):
             x, y, area = float(row["x_um"]), float(row["y_um"]), float(row["area_um2"])
+            if row["master"] in ("die", "macro"):
+                box = tuple(float(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
+                if row["master"] == "die":
+                    die = box
+                else:
+                    macros.append(box)
+                continue
             if row["name"].startswith("spare_"):
                 spares.append((row["name"], row["master"], x, y, area))
             else:
                 logic.append((row["name"], x, y, area))
-    if not spares or not logic:
-        sys.exit("spare_report.py: no spare or no logic cells in the list")
+    if not spares or not logic or die is None:
+        sys.exit("spare_report.py: no spare cells, logic cells or die in the list")
+    if args.picture:
+        picture(args.picture, die, macros, logic, spares)
 
     # clusters and their regions
     clusters = collections.defaultdict(list)
