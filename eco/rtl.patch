@@ -58,7 +58,7 @@
      input  wire [27:0]          cfg_rate_thresholds,
      output wire [143:0]         tile_config,
      output reg                  sequence_error,
-+    output wire                 history_invalid_taken,
++    output reg                  history_invalid_taken,
  
      // ring and writeback state
      input  wire [11:0]          rows_written,
@@ -100,14 +100,17 @@
      // sequence check
      // The column bits mean something only on a tile's first quad, so they are compared there alone.
      wire input_tile_start = (input_index == 7'd0);
-@@ -320,6 +329,20 @@
+@@ -320,6 +329,23 @@
          end
      end
  
 +    // history invalid, one bit per configuration bank
 +    // Each bit is loaded an edge after its bank, while the tile's first quad is in stage 1, and is held
 +    // through the tile like the bank.
-+    assign history_invalid_taken = input_valid & input_tile_start & history_invalid_in;
++    // The set of STATUS[2] is registered here, as sequence_error is, because the flag sits across the die.
++    always @(posedge clk) begin
++        history_invalid_taken <= input_valid & input_tile_start & history_invalid_in;
++    end
 +
 +    always @(posedge clk) begin
 +        if (input_valid & input_tile_start & !input_tile[0]) begin
