@@ -275,3 +275,17 @@ ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks_eco FINAL_DEF=$(ECO_RESULTS)/6_fina
 spare-report:
 	SPARE_DB=$(FINAL_DB) SPARE_CELLS=$(BUILD)/spare_cells.csv $(LAYOUT_SCRIPT) scripts/spare_dump.tcl > $(BUILD)/spare_dump.log 2>&1
 	python3 scripts/spare_report.py $(BUILD)/spare_cells.csv --picture runs/spare_cells.png
+
+# Hand-off views of release 1.4.1 and their read-back, in a folder of their own
+.PHONY: eco-views
+eco-views:
+	$(MAKE) views views-check LAYOUT_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_eco SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# Release 1.4.1's picture: the ECO's touched nets over the units (doc/layout_eco.png, a generated file
+# committed with its generator)
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=doc/layout_eco.png \
+	    LAYOUT_NETS=$(ECO_RESULTS)/touched_nets.txt openroad -gui -no_splash -exit scripts/layout_picture.tcl \
+	    > $(BUILD)/eco_picture.log 2>&1 || (tail -20 $(BUILD)/eco_picture.log; exit 1)
+	grep '^Picture:' $(BUILD)/eco_picture.log

@@ -34,6 +34,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# With LAYOUT_NETS, the nets that it lists take the last colour in place of the clock nets (the ECO's
+# touched nets).
+if {[info exists ::env(LAYOUT_NETS)]} {
+    set shown 0
+    foreach name [split [string trim [read [open $::env(LAYOUT_NETS)]]] "\n"] {
+        if {[$block findNet $name] ne "NULL"} {
+            gui::highlight_net $name 7
+            incr shown
+        }
+    }
+    puts "Picture: $shown listed nets"
+    set queue {}
+} else {
+
 # Upper clock nets: every net of a tree that drives another buffer, inverter or clock gate
 set queue {}
 foreach port {gpu_clk reg_clk} {
@@ -62,6 +76,7 @@ while {[llength $queue]} {
     }
 }
 puts "Picture: $upper upper clock nets"
+}
 
 # Cells and macro outlines only, with the clock nets drawn over them
 gui::fit
