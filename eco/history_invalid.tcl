@@ -2,9 +2,9 @@
 #
 # Sourced by flow/metal_eco.tcl. The base's nets were found by simulating its netlist
 # (scripts/net_function.py, runs/eco.rst). A flop's output is its QN, the complement of what it holds, and
-# each gate's unused inputs stay on its cluster's tie-low net, so an AO21 with B low is an AND2, an OA21
-# with both A inputs on one signal is one too, and an AO21 with both A inputs on one signal is an OR2. No
-# TIEHI is used: the frozen check counted one whose output had been open in the base as an added cell. Every gate is named by its cluster. The logic of one
+# each gate's unused inputs stay on its cluster's tie-low net, so an AO21 with B low is an AND2, and an
+# OA21 with both A inputs on one signal is one too. No TIEHI is used: the frozen check counted one whose
+# output had been open in the base as an added cell. Every gate is named by its cluster. The logic of one
 # function sits in one or two clusters, and a wire longer than about 30 um starts at a buffer, because the
 # x1 spares left 55 pins over the slew limit where they drove such wires (trial 1 of runs/eco.rst).
 
@@ -16,7 +16,6 @@ register_output tile_n {u_reproject/input_tile[0]$_DFF_P_}
 pin_net enable0_old hold311040 A
 pin_net enable1_old hold310721 A
 existing_net access net267553
-existing_net write_strobe u_config/_0314_
 existing_net write_strobe_n u_config/_0315_
 existing_net index6_n u_config/_0184_
 existing_net index9 u_config/_0195_
@@ -102,14 +101,17 @@ gate seen_near spare_l19_buf4 spare_l19_buf4 {A seen}
 # STATUS read
 gate read_allowed_n spare_l94_nand2 spare_l94_nand2 {A access B write_n}
 gate read6 spare_l94_nor2 spare_l94_nor2 {A index6_n B read_allowed_n}
-gate status2_new spare_l132_ao21 spare_l132_ao21 {A1 read6 A2 seen_near B status2_old}
+gate status2_new spare_l94_ao21 spare_l94_ao21 {A1 read6 A2 seen_near B status2_old}
 rewire {u_register_port/rdata_hold[2]$_DFFE_PP_} D status2_new
 
-# ID revision byte 0x02: bit 0 cleared and bit 1 set on a read of register 9
+# ID revision byte 0x02: bit 0 cleared and bit 1 set on a read of register 9. The constant 1 of the OR is
+# an inverter whose input stays on its cluster's tie-low net.
+gate read_allowed spare_l94_inv0 spare_l94_inv0 {A read_allowed_n}
 gate index9_near spare_l19_buf2 spare_l19_buf2 {A index9}
 gate id_access_n spare_l132_nand2 spare_l132_nand2 {A access B index9_near}
-gate id_read spare_l132_nor2 spare_l132_nor2 {A id_access_n B write_strobe}
+gate id_read spare_l132_ao21 spare_l132_ao21 {A1 index9_near A2 read_allowed}
 gate id0_new spare_l132_oa21 spare_l132_oa21 {A1 id0_old A2 id0_old B id_access_n}
 rewire {u_register_port/rdata_hold[0]$_DFFE_PP_} D id0_new
-gate id1_new spare_l94_ao21 spare_l94_ao21 {A1 id1_old A2 id1_old B id_read}
+gate one spare_l94_inv1 spare_l94_inv1 {}
+gate id1_new spare_l94_oa21 spare_l94_oa21 {A1 id1_old A2 id_read B one}
 rewire {u_register_port/rdata_hold[1]$_DFFE_PP_} D id1_new

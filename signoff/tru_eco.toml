@@ -97,10 +97,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 98 nets whose pins the change touches (build/flow/results/asap7/tru/eco/touched_nets.txt)
+# the 99 nets whose pins the change touches (build/flow/results/asap7/tru/eco/touched_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 98
+max = 99
 
 # Faults in the new logic, planted in the patched copy: each must fail the patched bench.
 [[fault]]
