@@ -102,3 +102,48 @@ Second round
      - medium
      - The drain receiver restarts with the unit, drops its partial tile and resumes at the pre-pass's restart tile.
      - bench ``gpu_reset``
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan for release 1.4 (spare cells in the base) and release 1.4.1 (the history invalid bit, made in the
+metal and via layers only) was read against the requirements, the sign-off command's help on frozen
+designs, equivalence and ECOs, and the interface, specification and RTL of release 1.3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A sign-off run from a patched copy of the project finds no lock beside it, and a bench patch written with the RTL patch breaks the rule that the bench is written apart from the RTL.
+     - high
+     - ``signoff/tru_eco.toml`` runs from the project's root with its own design description (``eco/design.json``), which names the patched copy's RTL and bench, and includes the locked limits. The base's bench and model stay those of the lock. The bench patch is written from the specification by another author than the RTL patch.
+     - ``signoff run signoff/tru_eco.toml --only lock,design,bench`` (CI runs it); the ECO's whole sign-off
+   * - E2
+     - ``quad_data[292]`` into a register has a minimum input delay of 0 from the mean register arrival, the base's quad inputs needed hold cells, and metal can add none.
+     - high
+     - Each port band cluster holds four BUFx2 of hold delay beside its two flops. On release 1.4's database, the first trial of the change used two and missed hold at FF by 17.1 ps, and the next used all four and met it (runs/eco.rst).
+     - the trial of runs/eco.rst; hold at FF in the ECO's sign-off
+   * - E3
+     - If the configuration banks took the bit, port register skew would fail, since the banks sit behind gates clocked near the root.
+     - high
+     - The bit is captured by a spare flop of the west port band, on an ungated leaf near the mean arrival. Every port band cluster has two such flops.
+     - the trial of runs/eco.rst; the clocks check of the ECO's sign-off
+   * - E4
+     - Incremental routing also moves untouched nets and clock trunks, with +1.97 ps of setup and 47.2 of 50 ps of clock slew on release 1.3.2.
+     - high
+     - Every untouched net is held as special wiring while the touched nets route, and only their wiring is spliced into the DEF. A goal bounds the frozen check's nets rerouted by the number of touched nets.
+     - the frozen check's figures and goals in the ECO's sign-off; slack and clock slew there
+   * - E5
+     - The mutants check draws its own mutants over the whole design, so the few new gates may get none.
+     - medium
+     - ``[[fault]]`` entries plant faults in the new logic: the bit ignored, the bit taken on a tile's other quads, a clear lost, the old ID byte. Each must fail the patched bench.
+     - the faults check of the ECO's sign-off
+
+The base's hold bar at FF is +6 ps, the ECO configuration includes the bump file so that IR drop is computed
+from the bumps, and a regression of the global-route overflow is counted against release 1.2's figures.

@@ -6,10 +6,12 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 22, the layout of release 1.3.2, read from the
+The figures are those of run 23, the layout of release 1.4, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
-another run. The release notes (doc/release.rst) give the verdict of run 22's
-whole sign-off run (see `Open items`_).
+another run. Release 1.4.1 is the same layout with a change in the metal and
+via layers only, and differs where `Release 1.4.1`_ says. The release notes
+(doc/release.rst) give the verdicts of the whole sign-off runs (see
+`Open items`_).
 
 Outline and pins
 ----------------
@@ -66,28 +68,28 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 22), with an ideal clock edge at the block's clock pin
+is read from them (run 23), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 702.2 ps at SS and must not change before 246.9 ps. The hold times
-are large because the block's registers are clocked about 319 ps after its pin
+arrive by 710.1 ps at SS and must not change before 257.1 ps. The hold times
+are large because the block's registers are clocked about 333 ps after its pin
 at SS (see `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             292 in   702.2              246.9             728.7              169.9
-``quad_ready``   1 out    610.5              469.0             379.3              292.0
-fill             513 in   799.2              243.1             805.9              173.9
-``fill_ready``   1 out    571.4              404.4             363.9              264.4
-shade            129 in   771.5              274.1             790.7              173.2
-``shade_ready``  1 out    553.6              408.7             350.0              258.5
-result           153 out  565.4              382.6             345.7              230.6
-``drain_ready``  1 in     781.7              251.6             789.4              168.1
-drain            258 out  600.5              390.0             363.8              239.9
-register         41 in    9,546.0            8.4               9,787.6            16.7
-register         33 out   451.3              233.5             226.0              126.7
+quad             292 in   710.1              257.1             739.2              181.6
+``quad_ready``   1 out    570.8              435.6             360.8              266.9
+fill             513 in   806.6              247.6             811.7              181.6
+``fill_ready``   1 out    583.6              425.2             369.2              265.7
+shade            129 in   767.3              279.2             793.1              182.2
+``shade_ready``  1 out    560.6              411.1             354.5              256.2
+result           153 out  581.6              389.2             361.2              237.0
+``drain_ready``  1 in     784.6              242.2             794.0              172.6
+drain            258 out  639.7              403.3             378.9              245.5
+register         41 in    9,625.8            20.1              9,825.8            22.1
+register         33 out   471.9              254.2             238.6              136.7
 ===============  =======  =================  ================  =================  ================
 
 Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:291]`` and
@@ -174,9 +176,11 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-The workload's power on run 22 is 128.5 mW at TT (release 1.3: 127.9 mW,
-release 1.2: 175.3 mW). The 20 macros take 55.9 mW of it, 28.0 mW of which is
-the specification's fixed figure for each macro, the registers 27.6 mW and the
+The workload's power on run 23 is 128.9 mW at TT (release 1.3.2: 128.5 mW,
+release 1.2: 175.3 mW). The 0.33 mW more than release 1.3.2 are the spare
+flops' clock pins (0.37 mW at TT in runs/spare_cells.rst) and the spares'
+leakage. On run 22 the 20 macros took 55.9 mW, 28.0 mW of which is the
+specification's fixed figure for each macro, the registers 27.6 mW and the
 clock network 13.8 mW.
 Each macro's clock is gated by its chip enable, so a macro draws clock power
 only in the cycles that it is read or written (the specification's scan and
@@ -184,11 +188,11 @@ clock gate section). Note that the macros' Liberty gives the clock pin's energy
 with no condition on the chip enable, so the saving against release 1.2 rests
 on the real macros' idle clock energy being near zero. The static IR limit is
 3% of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
-levels add. The block's own analysis of run 22, at 128.5 mW with a bump array
-at 50 um on its M9 straps, read 2.13% (14.9 mV) on VDD, the worst at a clock
-buffer at the west edge of channel A (74.7, 136.4 um), and 1.91% (13.4 mV) on
-VSS. That leaves 0.87 points of the 3% on VDD for the chip's own drop up to the
-block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
+levels add. The block's own analysis of run 23, at 128.9 mW with a bump array
+at 50 um on its M9 straps, read 2.10% (14.7 mV) on VDD, the worst at a clock
+buffer at (75.1, 189.8 um), and 2.41% (16.9 mV) on VSS, the worst at a clock
+buffer at (96.2, 139.9 um). That leaves 0.59 points of the 3% on VSS for the
+chip's own drop up to the block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
 VSS straps stand half a pitch apart since release 1.3.1, which the chip does
 not see: its straps are M8 and M9.
 
@@ -196,7 +200,7 @@ Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 479 flops (run 22). Chain 59 holds the ``reg_clk``
+flops. The longest holds 483 flops (run 23), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -268,38 +272,68 @@ resistances as sign-off makes it. Read a SPEF with the netlist view. The open
 timer does not find its flat instance names when the block is read from the
 DEF, because the hierarchy dividers in those names are not escaped.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 reads ``quad_data[292]``, history invalid, on a tile's first quad
+(doc/interface.rst). A pre-pass that sends 0 there, as it must on release 1.4,
+sees no change. The register map gains ``STATUS[2]``,
+``history_invalid_seen`` (sticky, write 1 to clear), and ID reads revision
+0x02 (0x54520402 at four lanes) where release 1.4 reads 0x01.
+
+The change is made in the metal and via layers alone, so outline, pins, cells,
+clock tree, power grid and the placement of every cell are those of release
+1.4, and the chip can take the same base layers. ``quad_data[292]`` gets timing
+arcs that it had none of. In its timing views it is captured by a register of
+the west port band behind the pin's buffer and four hold buffers:
+
+===================  ========================  =========================
+arc of quad_data[292]  SS                        FF
+===================  ========================  =========================
+setup to gpu_clk      -120.5 to -71.7 ps        -112.4 to -82.3 ps
+hold to gpu_clk       203.8 to 248.0 ps         156.2 to 185.8 ps
+pin capacitance       0.85 fF                   0.92 fF
+===================  ========================  =========================
+
+So the bit must arrive by 812 ps at SS after the clock edge at TRU's pin, at
+the latest, which is later than every other quad input (710.1 ps), and hold
+for at least 248 ps, within the quad group's 257.1 ps. The other groups' arcs
+in the views of release 1.4.1 (``make eco-views``) are those of release 1.4
+within 0.3 ps, except the register outputs' greatest clock-to-output at SS,
+1.1 ps longer (473.0 ps).
+
 Open items
 ----------
 
-The figures are of run 22 unless said otherwise.
+The figures are of run 23 (release 1.4) unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
-sign-off                      the release notes (doc/release.rst) give the verdict of run 22's
-                              whole sign-off run. Its slack is +1.97 ps of setup at SS, on the
-                              fill input ``fill_data[58]``, and +7.1 ps of hold at FF. Hold
+sign-off                      the release notes (doc/release.rst) give the verdicts of the whole
+                              sign-off runs of releases 1.4 and 1.4.1. Release 1.4's slack is
+                              +0.1 ps of setup at SS, on ``shade_valid`` into
+                              ``u_writeback/credits[0]``, and +6.3 ps of hold at FF. Hold
                               inside a block has been seen to read 4 to 6 ps worse in flat
-                              timing at a top than alone, which +7.1 ps covers. Setup leaves
-                              the chip 2 ps at the fill inputs
-data slew                     0 pins over the 100 ps limit, worst 94.3 ps at SS
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 47.2 ps at
+                              timing at a top than alone, which +6.3 ps covers. Setup leaves
+                              the chip no margin at the shade inputs
+data slew                     0 pins over the 100 ps limit, worst 93.6 ps at SS
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 48.2 ps at
                               SS, and every upper net on M6 and M7 (our clock-tree check, on
                               sign-off's extraction)
-global route                  11 tracks over at the first route and 9 after the repairs on
-                              the global routes, one on each of 9 edges, all with free tracks
-                              left, and both below release 1.2. The router finishes with no
-                              fault (see signoff/pending)
-IR drop                       2.13% (VDD) of 3% used by the block, which leaves 0.87 points
-                              for the chip
-timing views                  within 4.7 ps of the block at 60 ports, on the pessimistic side
+global route                  17 tracks over at the first route and 17 after the repairs on
+                              the global routes, one on each of 17 edges, all with free tracks
+                              left, and both above release 1.2's 13 and 12. The router finishes
+                              with no fault (see signoff/pending)
+IR drop                       2.41% (VSS) and 2.10% (VDD) of 3% used by the block, which
+                              leaves 0.59 points for the chip
+timing views                  within 4.66 ps of the block at 60 ports, on the pessimistic side
 input hold, ideal edges       with the constraints of the timing views, whose inputs have no
-                              driving cell and so ideal transitions, hold reads +0.1 ps at SS
-                              at ``u_writeback/port_data[102]`` and +1.8 ps at FF at
-                              ``u_fill/beat_data[369]`` (sign-off's constraints, with a BUFx4
-                              driving each input, read at least +12.4 ps at SS and +7.1 ps at
-                              FF). A chip that drives the shade or fill inputs with edges
-                              sharper than a BUFx4's has almost no hold margin there
+                              driving cell and so ideal transitions, hold reads -1.8 ps at SS
+                              and -1.4 ps at FF (sign-off's constraints, with a BUFx4 driving
+                              each input, read at least +11.4 ps at SS and +6.3 ps at FF). A
+                              chip that drives the shade or fill inputs with edges sharper than
+                              a BUFx4's must time its own hold there
 shift mode                    no timing view, the chip times shift from the netlist and SPEF
 SRAM layouts                  empty cells in the GDS
 ============================  ==================================================================

@@ -32,6 +32,7 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 20     ECO, routed and filled  +5.7 ps    0         +7.1 ps    96 / 130    0     124,280    51,349 um2 69%  49c1736d3f02
 21     ECO, routed and filled  +1.3 ps    0         +5.1 ps    11 / 23     0     127,766    51,587 um2 69%  49c1736d3f02
 22     ECO, routed and filled  +1.7 ps    0         +7.0 ps    11 / 9      0     127,788    51,589 um2 69%  49c1736d3f02
+23     ECO, routed and filled  +2.1 ps    0         +7.2 ps    17 / 17     0     131,841    52,451 um2 70%  49c1736d3f02
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -90,6 +91,15 @@ overflow after the repairs from 23 to 9 tracks, and with the routed ECO giving a
 misses setup the SLVT cell (``congestion.rst``). Sign-off's slack check read setup +1.97 ps at SS and hold
 +7.14 ps at FF. Run 22 is the layout of release 1.3.2.
 
+Run 23's setup and hold are the routed ECO's last reading (``ECO after`` in its log), not a separate
+route-check run. Run 23 is run 22's netlist and flow with 1,965 spare cells placed after the first global placement
+(``spare_cells.rst``), a spare flop kept from ending a scan chain, and two mends of the routed ECO's clock
+slew repair that the new placement needed (no stronger buffer behind a clock gate, one slew buffer for each
+group of far loads). Sign-off's slack check read setup +0.1 ps at SS and hold +6.3 ps at FF, and its
+global route ends 17 tracks over at the first route and after the repairs (``congestion.rst``, with trial
+j1). Run 23 is the layout of release 1.4. Release 1.4.1 is run 23 with the metal-only ECO of
+``eco.rst``, whose four trials on run 23's database are recorded there.
+
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
 
@@ -114,3 +124,5 @@ Records
 * ``hold_margin.rst``: runs 16 to 18, hold at FF, the extraction that the flow and sign-off read, and the
   ECO's margins on sign-off's extraction.
 * ``recovery.rst``: where the power, the cells and the wire of release 1.2 go, and the area and power recovery.
+* ``spare_cells.rst``: the spare cells of release 1.4, their placement rule, population, distances and power.
+* ``eco.rst``: the metal-only ECO of release 1.4.1, its trials, the spares it uses and its figures.

@@ -296,3 +296,30 @@ logic cells                                127,788         129,901
 The arrivals are read as in the table above, on each layout's ECO extraction. i1 is not kept: its hold
 at FF is below release 1.2's 2.5 ps, and it has more cells and more overflow. Its setup gain comes with
 the later tree, because the port budgets count from the mean register arrival.
+
+Release 1.4 (run 23, spare cells)
+---------------------------------
+
+Run 23 is release 1.3.2's flow with 1,965 spare cells placed after the first global placement
+(runs/spare_cells.rst). Its global route ends the first route 17 tracks over and, after the repairs and the
+four updates of ``flow/route_overflow.tcl``, 17 tracks over (``GRT-9010``: 17 edges, all with free
+tracks). Both figures are above release 1.2's 13 and 12, so the row in ``signoff/pending`` now stands for a
+regression, which is not fixed. The edges of the last congestion report lie at the seams of channel B's
+banks 2 and 3 (x 170 to 192 um, y 76 to 82 um), where run 22 also ran over, in the crossbar field at
+y 26 um, and at the top of channel B. The nearest spare cluster to the seams, ``l85``, sits 6 to 15 um from
+them.
+
+Trial j1 kept every cluster centre 6 um off the ends of the macros next to it (44 of 137 clusters moved),
+on the idea that the clusters' pins add to the seams. It read 20 tracks at the first route and 20 after
+the repairs, worse than run 23, so it was not kept. The figure's spread from one route to the next on the
+same database (9 to 18 tracks on runs 18, 21 and 22, above) is as large as the change that the spares
+bring, and no attempt beyond j1 fitted in this release's work.
+
+========================  ===========  ==============
+layout                    first route  after repairs
+========================  ===========  ==============
+run 18 (release 1.2)      13           12
+run 22 (release 1.3.2)    11           9
+run 23 (release 1.4)      17           17
+trial j1                  20           20
+========================  ===========  ==============
