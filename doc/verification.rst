@@ -61,3 +61,19 @@ top whose ``LANES`` default is 2, and runs the workload. It gives
 ``FIGURE lanes 2``, ``FIGURE tile_cycles 256`` and ``FIGURE latency_cycles 16``.
 The other eleven runs also pass at two lanes, but only the workload is in the
 target.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1's bench is the base bench with ``eco/bench.patch``, written from the specification apart from
+the RTL patch. Its model reads the history invalid bit on a tile's first quad, keeps
+``STATUS.history_invalid_seen`` and gives ID revision 0x02. The new run ``history_invalid`` reads ID, drives
+the bit on first quads only, on other quads only and on every quad with ``CONTROL.enable`` at 1 and at 0,
+toggles ``CONTROL`` with a tile's first quad held back 0 to 130 cycles after the request, and clears
+``STATUS`` against sets over the same window. Inside a register access the bench accepts both results
+that the interface allows, so a set and a clear meeting in one cycle cannot be told apart at the ports; the
+equivalence proof against the RTL covers that rule. The ECO's design description runs it in place of the
+second ``reset_sweep`` seed, since a bench takes at most twelve runs. All runs pass at four and at two
+lanes (``make lanes2`` on the patched copy). Four faults planted in the new logic (the bit ignored, the bit
+taken on other quads, a clear lost, the old ID byte) each fail the patched bench in the sign-off's faults
+check.
