@@ -68,15 +68,17 @@ bumps:
 # whose LANES default is 2.
 LANES2_DIR = $(BUILD)/lanes2
 LANES2_TEST ?= +test=workload
+LANES2_SOURCE ?= .
 
 .PHONY: lanes2
 lanes2:
 	mkdir -p $(LANES2_DIR)/rtl
-	sed 's/^\( *parameter LANES = \)4,/\12,/' rtl/tru.v > $(LANES2_DIR)/rtl/tru.v
+	sed 's/^\( *parameter LANES = \)4,/\12,/' $(LANES2_SOURCE)/rtl/tru.v > $(LANES2_DIR)/rtl/tru.v
 	grep -q '^ *parameter LANES = 2,' $(LANES2_DIR)/rtl/tru.v
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 \
 	    --Mdir $(LANES2_DIR)/obj --top-module tru_tb -o bench model/cells/ICGx1_ASAP7_75t_R.v model/fakeram7_64x256.v \
-	    model/fakeram_256x128.v $(filter-out rtl/tru.v,$(RTL_FILES)) $(LANES2_DIR)/rtl/tru.v model/tru_model.sv tb/tru_tb.sv \
+	    model/fakeram_256x128.v $(addprefix $(LANES2_SOURCE)/,$(filter-out rtl/tru.v,$(RTL_FILES))) $(LANES2_DIR)/rtl/tru.v \
+	    $(LANES2_SOURCE)/model/tru_model.sv $(LANES2_SOURCE)/tb/tru_tb.sv \
 	    > $(LANES2_DIR)/build.log 2>&1 || (tail -20 $(LANES2_DIR)/build.log; exit 1)
 	$(LANES2_DIR)/obj/bench $(LANES2_TEST) > $(LANES2_DIR)/bench.log 2>&1; status=$$?; \
 	    grep '^FIGURE\|^BENCH' $(LANES2_DIR)/bench.log; \
@@ -289,3 +291,8 @@ eco-picture:
 	    LAYOUT_NETS=$(ECO_RESULTS)/touched_nets.txt openroad -gui -no_splash -exit scripts/layout_picture.tcl \
 	    > $(BUILD)/eco_picture.log 2>&1 || (tail -20 $(BUILD)/eco_picture.log; exit 1)
 	grep '^Picture:' $(BUILD)/eco_picture.log
+
+# Release 1.4.1's bench at two lanes, on the patched copy
+.PHONY: eco-lanes2
+eco-lanes2: eco-source
+	$(MAKE) lanes2 LANES2_SOURCE=$(ECO_SOURCE) LANES2_DIR=$(ECO_BUILD)/lanes2 LANES2_TEST="$(LANES2_TEST)"

@@ -74,6 +74,6 @@ toggles ``CONTROL`` with a tile's first quad held back 0 to 130 cycles after the
 that the interface allows, so a set and a clear meeting in one cycle cannot be told apart at the ports; the
 equivalence proof against the RTL covers that rule. The ECO's design description runs it in place of the
 second ``reset_sweep`` seed, since a bench takes at most twelve runs. All runs pass at four and at two
-lanes (``make lanes2`` on the patched copy). Four faults planted in the new logic (the bit ignored, the bit
+lanes (``make eco-lanes2`` builds the patched copy at two lanes). Four faults planted in the new logic (the bit ignored, the bit
 taken on other quads, a clear lost, the old ID byte) each fail the patched bench in the sign-off's faults
 check.
