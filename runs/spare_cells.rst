@@ -108,6 +108,16 @@ The rule holds every cell of the first placement within 24 um of a cluster. On t
 cells lie up to 31.5 um away (the writeback strip, whose cells spread after the rule was applied), and the
 buffers that repair and the clock tree added later up to 40.9 um.
 
+Clock arrival
+-------------
+
+The spare flops join the ungated leaves of the tree. ``scripts/clock_arrival.tcl`` read every scan flop's
+clock arrival at SS on run 23, with the grade's derates and the extraction of our aged-timing check:
+28,516 flops, mean 370.2 ps, standard deviation 15.9 ps, from 81.9 to 395.8 ps. The 181 spare flops have a
+mean of 364.3 ps (352.2 to 389.4 ps, standard deviation 7.6 ps), close to the mean of all. Sign-off's
+clocks check, which counts port registers alone against their own mean, read a mean of 332.6 ps at SS
+(run 22: 326.7 ps) and port register skew of 20.1 ps of the 37.0 ps allowed (run 22: 30.7 ps).
+
 Power
 -----
 
