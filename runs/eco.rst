@@ -199,7 +199,8 @@ register arrival at FF.
 What stays open. The timing views of release 1.4.1 (``make eco-views``) read back their pins, netlists,
 constraints and timing models, but our own equivalence check of the netlist view against the patched RTL
 gave no answer within its 1,200 s: 275 registers found no partner, the spare flops among them under names
-that the RTL lacks. It also gave none with the resets named. That check fails, and stays open; the
+that the RTL lacks. On trial 4's views it gave none either with the resets named and the registers that no
+reset sets chosen after the reset. That check fails, and stays open; the
 sign-off command's equiv and rtl checks prove the routed netlist of release 1.4.1 against the patched RTL
 and its synthesis. The enables of the five clock gates that take the SLVT cell in the routed ECO read
 +15.5 ps (``u_reproject/u_counter_gate``), +18.0 ps and +19.4 ps (configuration banks 0 and 1) at SS on

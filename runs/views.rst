@@ -1,9 +1,9 @@
-Hand-off views of runs 13 to 15, 18 and 20 to 22
+Hand-off views of runs 13 to 15, 18 and 20 to 23
 ================================================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 22 first, then those of runs 21, 20, 18, 15, 14 and 13.
+gives the views of run 23 (releases 1.4 and 1.4.1) first, then those of runs 22, 21, 20, 18, 15, 14 and 13.
 
 Run 18 is the layout of release 1.2, run 15 with the routed ECO timed on sign-off's extraction
 (runs/hold_margin.rst). It holds 134,582 cells. Run 15 is the layout of release 1.1, run 14 with the
@@ -13,6 +13,42 @@ same RTL as run 13, with 134,236 cells and M8 supply straps 1.2 um wide at a 4.8
 Run 13 is the layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own
 views had been written by the flow's abstract step, which overwrote the flow's final SDC, and were never
 read back.
+
+Run 23 read-back (releases 1.4 and 1.4.1)
+-----------------------------------------
+
+Run 23 is the layout of release 1.4, run 22's netlist and flow with 1,965 spare cells, and 131,841 cells.
+``make views`` and ``make views-check`` ran on the work build whose final DEF ``signoff/base.sha256``
+names, which the release's ``make signoff`` checks against its own build. Every check passed:
+
+==========================  ==================================================================
+check                       result on run 23 (release 1.4)
+==========================  ==================================================================
+LEF pins and outline        1,563 signal pins equal in LEF, DEF and GDS; outline 336.690 x
+                            225.180 um; supply pins on M8 (46 VDD, 47 VSS) and M9 (28 each)
+netlists                    131,861 instances alike in both, and 146,886 taps, fill and decap
+                            cells in the physical netlist only
+constraints                 func read back setup +0.1 ps and hold +11.4 ps at SS, shift
+                            +5,302.9 ps and +22.3 ps, as sign-off reads them
+timing models, SS           60 ports, largest difference 4.43 ps, all pessimistic
+timing models, FF           60 ports, largest difference 4.66 ps, all pessimistic
+netlist view equivalence    EQUIVALENT to the RTL
+==========================  ==================================================================
+
+With the views' own constraints, whose inputs have no driving cell, the block reads setup +8.6 ps and hold
+-1.8 ps at SS, and hold -1.4 ps at FF (``VIEW slow`` and ``VIEW fast`` lines). Release 1.3.2 read +0.1
+and +1.8 ps there. The integration notes give the chip this figure.
+
+Release 1.4.1 is run 23 with the metal-only ECO (runs/eco.rst). ``make eco-views`` wrote its views into
+``build/views_eco`` and read them back. The pins, netlists, constraints and timing models passed as on
+release 1.4: the same 1,563 pins and 131,861 instances, func read back setup +0.9 ps and hold +12.2 ps at
+SS, timing models within 4.43 ps at SS and 4.66 ps at FF of the block. With the views' own constraints the
+block reads setup +7.0 ps and hold +1.0 ps at SS, and hold -1.1 ps at FF. The quad group now has 293 timed
+inputs, ``quad_data[292]`` among them, whose arcs the integration notes give. The equivalence of the
+netlist view with the patched RTL, by our own check, gave no answer within 1,200 s (275 registers with
+no partner, the spare flops among them, which carry names that the RTL lacks). On trial 4's views it gave none
+either with the resets named and the registers that no reset sets chosen after it, so that check fails and
+stays open. The sign-off command's equiv and rtl checks prove the same netlist.
 
 Run 22 read-back
 ----------------
