@@ -1,6 +1,72 @@
 TRU releases
 ============
 
+Releases 1.4 and 1.4.1
+----------------------
+
+Releases 1.4 and 1.4.1 of TRU are both commit 9b8a9b2. ``make signoff`` builds and
+signs off release 1.4 from the committed RTL and scripts, checks that its final DEF is
+that of ``signoff/base.sha256``, then applies ``eco/`` to a copy and signs off release
+1.4.1 on release 1.4's database.
+
+Release 1.4 is run 23: release 1.3.2's RTL, constraints and netlist with 1,965 spare
+cells in 160 clusters placed from the first placement (runs/spare_cells.rst). Its
+function, latency and throughput are those of release 1.3.2. The spare flops sit on
+ungated leaves and in the scan chains, and the gates, ties and tie nets are kept from
+every repair. The routed ECO's clock slew repair was mended for the new placement: no
+stronger buffer behind a clock gate, and one slew buffer for each group of far loads.
+
+Release 1.4.1 adds the history invalid bit on ``quad_data[292]``, ``STATUS[2]``
+(``history_invalid_seen``) and ID revision 0x02 (doc/interface.rst) in the metal and
+via layers only. ``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/history_invalid.tcl``
+hold the change, and ``signoff/tru_eco.toml`` signs it off against the patched RTL and
+bench with a frozen table on release 1.4's DEF (runs/eco.rst). It uses 57 spares and
+reroutes 97 nets, and adds, removes, moves and resizes no cell.
+
+Sign-off of 1.4 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the work build of run 23 and on its ECO layout of
+trial 4 (runs/eco.rst), and wrote ``runs/signoff.csv``, which commit 9b8a9b2 holds as the command wrote
+it. Release 1.4's run ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record of the ECO was made on trial 4, whose only failures were the goal ``cells_added`` (a TIEHI that
+the frozen check counts as added) and hold at FF of +4.6 ps against the +6 ps bar; trial 6, the change of
+the release, mends both (runs/eco.rst), and its figures lie within the record's tolerance.
+
+``make signoff`` then ran once from a clean clone of commit 9b8a9b2 with an empty build folder. It built
+run 23 from synthesis to GDS, signed it off and ran our own checks, checked the final DEF against
+``signoff/base.sha256``, synthesized the patched RTL, ran the ECO on run 23's database, signed that off
+and ran our own checks on it. Release 1.4 ended **SIGNOFF PASS tru: 29 passed** (record included), with its final DEF equal to
+``signoff/base.sha256``, and release 1.4.1 ended **SIGNOFF PASS tru_eco: 31 passed**. The ECO's final DEF is byte for byte the work
+build's. The two sign-offs had passed 146 minutes into the run. Our own checks passed on release 1.4 in the
+run, and on release 1.4.1 on the work build, whose ECO DEF is byte for byte the clean build's (the table
+below); the run's own checks on release 1.4.1 were still running when this was written.
+
+Our own checks on 1.4 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ============================================  ============================================
+check                                 release 1.4 (run 23)                          release 1.4.1
+====================================  ============================================  ============================================
+clock tree slew and layers            PASS, worst tree pin 48.2 ps at SS, 1,064     PASS, worst tree pin 48.2 ps at SS, 1,064
+                                      upper nets all on M6 and M7                   upper nets all on M6 and M7
+aged timing                           PASS, setup +0.1 ps at SS, hold +6.3 ps at    PASS, setup +0.9 ps at SS, hold +6.8 ps at
+                                      FF, flop to flop +16.0 ps at SS               FF, flop to flop +7.1 ps at SS
+Vt mix                                PASS, SLVT 12.8% of 131,841 cells             PASS, SLVT 12.8% of 131,841 cells
+scan shift                            PASS, 60 chains, longest 483 flops            PASS, 60 chains, longest 483 flops
+reset simulation                      PASS on the RTL and the netlist               PASS on the patched RTL and the netlist
+====================================  ============================================  ============================================
+
+
+Open on these releases: the global-route overflow of run 23 (17 and 17 tracks) is above
+release 1.2's 13 and 12, a regression that one attempt did not fix (runs/congestion.rst);
+setup at SS on release 1.4 is +0.1 ps; the logic cells (131,841) stay above 115,000; and
+the timing views' own constraints read input hold of -1.8 ps at SS, which the
+integration notes give the chip.
+
 Release 1.3.2
 -------------
 

@@ -1,5 +1,70 @@
-Whole sign-off of runs 22, 21, 20, 18, 15 and 14
-===============================================
+Whole sign-off of runs 23, 22, 21, 20, 18, 15 and 14
+===================================================
+
+Run 23 (releases 1.4 and 1.4.1)
+-------------------------------
+
+Run 23 is run 22's netlist with 1,965 spare cells (spare_cells.rst), and release 1.4.1 is run 23 with the
+metal-only ECO of eco.rst. A build of the release's scripts in a work folder went through the whole sign-off
+of ``signoff/tru.toml`` at ``-j 6`` with ``--record`` and ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record of ``signoff/tru_eco.toml`` was made on trial 4 of eco.rst and ended::
+
+    SIGNOFF FAIL tru_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, record
+            fail cells_added: 1 (at most 0)
+
+Trial 6, the release's change, mends that goal and the hold at FF of +4.6 ps. The partial run on its
+layout read::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    figures: setup_slack_ns=0.000856 hold_slack_ns=0.006772, cells_added 0, nets_rerouted 99
+
+``make signoff`` then ran from a clean clone of commit 9b8a9b2, the release commit, with an empty build
+folder, and CI's own run went beside its first 23 minutes. It built run 23 again, whose final DEF equals ``signoff/base.sha256``, and release 1.4's whole sign-off
+ended ``SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the
+record check against the committed ``runs/signoff.csv`` included, and our own five checks passed. It then
+synthesized the patched RTL, ran the ECO on run 23's database, whose final DEF is byte for byte the work
+build's, and ran release 1.4.1's whole sign-off at ``-j 4``::
+
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  frozen       10 of 10 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tru_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 Run 22 (release 1.3.2)
 ----------------------

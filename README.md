@@ -9,116 +9,121 @@ tells the dispatcher which pixels to reshade and at which coarse rate for each
 merging the reused colors with the shaded colors that come back. It takes one
 quad per cycle with a fixed latency of 15 cycles. It is one flat ASAP7 block
 that meets setup and hold at 1.35 GHz at SS with a 15-year aging grade.
-Release 1.3.2 is commit 8c41a25, release 1.3.1 commit 470948b, release 1.3
-commit 1cc8e18, release 1.2 commit 86edcd6, release 1.1 commit d572c90 and
-release 1.0 commit 42e3902 (see below and doc/release.rst).
 
-![Floorplan of run 22: the units' cells in colour (front end and register port green, fill buffer yellow, window cyan, crossbar magenta, filters red, tests and rate select dark green, writeback purple), macro outlines, and the upper clock nets in blue](doc/layout.png)
+Releases 1.4 and 1.4.1 are commit 9b8a9b2. Release 1.4 is the base layout
+(run 23), which carries 1,965 spare cells, and release 1.4.1 adds the history
+invalid bit on `quad_data[292]` to it in the metal and via layers only, by a
+scripted ECO on release 1.4's database. Release 1.3.2 is commit 8c41a25,
+release 1.3.1 commit 470948b, release 1.3 commit 1cc8e18, release 1.2 commit
+86edcd6, release 1.1 commit d572c90 and release 1.0 commit 42e3902 (see below
+and doc/release.rst).
+
+![Floorplan of run 23: the units' cells in colour (front end and register port green, fill buffer yellow, window cyan, crossbar magenta, filters red, tests and rate select dark green, writeback purple), macro outlines, and the upper clock nets in blue](doc/layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, and the chip's view of the block is in
-doc/integration.rst.
+doc/integration.rst. The spare cells are described in runs/spare_cells.rst
+and the metal-only ECO in runs/eco.rst.
 
 ## Targets and results
 
-Figures are from run 22, the release 1.3.2 layout, read by the sign-off
-command's whole run on it unless the source column names our own script, the
-bench or the flow, beside those of run 21 (release 1.3.1) and run 18 (release
-1.2). runs/signoff_release.rst has the sign-off records, runs/congestion.rst
-the global-route work of 1.3.1 and 1.3.2, runs/recovery.rst the area and power
-work of 1.3, runs/README.rst every run, and doc/release.rst the releases with
-release 1.3's figures.
+Figures are from the sign-off command's whole runs on run 23 (release 1.4)
+and on its ECO layout (release 1.4.1), unless the source column names our own
+script, the bench or the flow, beside those of run 22 (release 1.3.2).
+runs/signoff_release.rst has the sign-off records, runs/README.rst every run,
+and doc/release.rst the releases.
 
-| target | limit | release 1.3.2 (run 22) | release 1.3.1 (run 21) | release 1.2 (run 18) | source |
+| target | limit | release 1.4.1 (run 23 with the ECO) | release 1.4 (run 23) | release 1.3.2 (run 22) | source |
 | --- | --- | --- | --- | --- | --- |
-| gpu_clk setup, SS, aged, both modes | 740.7 ps, slack at least 0 | +1.97 ps at SS (TT +97.3 ps, FF +141.5 ps) | +0.03 ps (TT +98.4, FF +141.9) | +3.1 ps (TT +97.4, FF +138.4) | sign-off slack |
-| worst setup from a flop to a flop, SS | slack at least 0 | +15.6 ps, from `u_crossbar/tap_ctx[40]` into `g_lane[3].u_filter/row_top[28]` | +17.1 ps | not read | scripts/aged_timing.tcl |
-| hold at SS and FF, both modes | slack at least 0 | +7.1 ps at FF, +12.4 ps at SS | +5.1 ps at FF, +9.9 ps at SS | +2.5 ps at FF, +7.1 ps at SS | sign-off slack |
-| our aged timing at SS and FF | slack at least 0 | setup +2.0 ps at SS, hold +7.1 ps at FF | +0.0 ps, +5.1 ps | +3.1 ps, +2.5 ps | scripts/aged_timing.tcl |
-| power at the workload, TT | at most 161 mW for 1.3 | 128.5 mW | 128.5 mW | 175.3 mW | sign-off power |
-| logic cells after layout | at most 115,000 for 1.3 | 127,788 (missed) | 127,766 (missed) | 134,582 | sign-off placement, scripts/vt_mix.tcl |
-| global-route overflow, first route / after the repairs | no track over | 11 / 9 (open, below release 1.2) | 11 / 23 | 13 / 12 | the flow's global route log |
+| gpu_clk setup, SS, aged, both modes | 740.7 ps, slack at least 0 | +0.9 ps at SS, on release 1.4's paths; the new paths +7.1 ps or more | +0.1 ps at SS, `shade_valid` into `u_writeback/credits[0]` (TT +93.0 ps, FF +137.4 ps) | +1.97 ps (TT +97.3, FF +141.5) | sign-off slack |
+| worst setup from a flop to a flop, SS | slack at least 0 | +7.1 ps, `address_hold[4]` into `rdata_hold[1]` under the register port's maximum delay | +16.0 ps | +15.6 ps | scripts/aged_timing.tcl |
+| hold at SS and FF, both modes | slack at least 0, at FF at least +6 ps | +6.8 ps at FF; the new input +22.2 ps at FF | +6.3 ps at FF, +11.4 ps at SS | +7.1 ps at FF, +12.4 ps at SS | sign-off slack |
+| power at the workload, TT | at most 161 mW; the spares' leakage and clock pins only | 128.9 mW | 128.9 mW (+0.33 mW) | 128.5 mW | sign-off power |
+| logic cells after layout | at most 115,000 for 1.3 | 131,841 (missed), 1,965 of them spares | 131,841 (missed), 1,965 of them spares | 127,788 (missed) | scripts/vt_mix.tcl |
+| spare cells | 1 to 2% of the logic cells | 57 of 1,965 used | 1,965, 1.51%, 160 clusters, no logic cell more than 24 um from one at placement | none | runs/spare_cells.rst |
+| metal-only change | no cell added, removed, moved or resized; nets rerouted at most those touched | 0 cells added, removed, moved or resized; 99 nets rerouted, the 99 touched; M8, M9, V7, V8 unchanged | - | - | sign-off frozen, goals |
+| global-route overflow, first route / after the repairs | no track over; not above release 1.2 (13 / 12) | as release 1.4 | 17 / 17 (**open, a regression**) | 11 / 9 | the flow's global route log |
 | throughput | tile_cycles x lanes at most 512 | 128 x 4 = 512 | same | same | bench workload |
 | latency, quad to result | at most 16 cycles, fixed | 15 for every quad | same | same | bench workload |
-| data slew | 100 ps | no pin over at any corner, worst 94.3 ps at SS | worst 94.3 ps | worst 92.7 ps | sign-off electrical |
-| clock slew at the registers | 50 ps | 34.4 ps at TT | 34.2 ps | 33.7 ps | sign-off clocks |
-| clock slew at every tree pin | 50 ps at every corner | none over, worst 47.2 ps at SS | 47.3 ps | 48.1 ps | scripts/clock_tree_check.tcl |
-| clock nets above the leaves on M6 and M7 | all | all 956 | all 955 | all 977 | scripts/clock_tree_check.tcl |
-| port register skew, gpu_clk | 37.0 ps | 30.7 ps at SS | 30.5 ps | 19.2 ps | sign-off clocks |
-| static IR drop per rail | 3% | VDD 2.13% (14.9 mV), VSS 1.91% at 128.5 mW | VDD 2.13%, VSS 1.88% | VDD 1.79%, VSS 1.87% | sign-off ir |
-| DRC, routing, LVS | no fault | 0 markers in the judged rules, 0 router faults, LVS passes | same | same | sign-off drc, routing, lvs |
-| SLVT share of instances | at most 25% | 17.6% | 17.6% | 14.4% | scripts/vt_mix.tcl |
-| outline | 1.45 to 1.55, at most 75,816 um2 | 336.69 x 225.18 um, 1.495, 75,816 um2 | same | same | sign-off goals |
-| size | about 80,000 instances (the limits cap synthesis at 160,000) | 84,297 cells at synthesis | 84,297 | 84,387 | synthesis |
-| scan | chains of at most 500 flops | 60 chains, longest 479, shift passes | same | same | scripts/scan_shift_sim.py |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 97.1%, 30 of 30 and 20 of 20 | same | same | sign-off coverage, mutants |
-| equivalence of the routed netlist | proved | proved | proved | proved | sign-off equiv and rtl |
+| data slew | 100 ps | no pin over | no pin over, worst 93.6 ps at SS | worst 94.3 ps | sign-off electrical |
+| clock slew at the registers | 50 ps | 30.5 ps at TT | 30.5 ps at TT | 34.4 ps | sign-off clocks |
+| clock slew at every tree pin | 50 ps at every corner | none over, worst 48.2 ps at SS | none over, worst 48.2 ps at SS | 47.2 ps | scripts/clock_tree_check.tcl |
+| clock nets above the leaves on M6 and M7 | all | all 1,064 | all 1,064 | all 956 | scripts/clock_tree_check.tcl |
+| port register skew, gpu_clk | 37.0 ps | 20.1 ps at SS (mean arrival 332.7 ps) | 20.1 ps at SS (mean arrival 332.6 ps) | 30.7 ps (mean 326.7 ps) | sign-off clocks |
+| static IR drop per rail | 3% | VDD 2.10%, VSS 2.41% | VDD 2.10% (14.7 mV), VSS 2.41% | VDD 2.13%, VSS 1.91% | sign-off ir |
+| DRC, routing, LVS | no fault | 0 markers in the judged rules, 0 router faults, LVS passes | 0 markers in the judged rules, 0 router faults, LVS passes | same | sign-off drc, routing, lvs |
+| SLVT share of instances | at most 25% | 12.8% | 12.8% | 17.6% | scripts/vt_mix.tcl |
+| outline | 1.45 to 1.55, at most 75,816 um2 | same | 336.69 x 225.18 um, 1.495, 75,816 um2 | same | sign-off goals |
+| size | about 80,000 instances (the limits cap synthesis at 160,000) | 83,553 cells at synthesis of the patched RTL | 84,277 cells at synthesis | 84,297 | synthesis |
+| scan | chains of at most 500 flops | 60 chains, longest 483, shift passes | same | 60 chains, longest 479 | scripts/scan_shift_sim.py |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 97.2%, 30 of 30 and 20 of 20 | 100% and 97.1%, 30 of 30 and 20 of 20 | same | sign-off coverage, mutants |
+| faults in the new logic | each fails the bench | 4 of 4 fail the bench | - | - | sign-off faults |
+| equivalence of the routed netlist | proved | proved against the patched RTL's synthesis | proved | proved | sign-off equiv and rtl |
 
 ## What is closed and what is open
 
-Run 22 is signed off. `make signoff` from a clean checkout of commit 8c41a25
-with an empty build folder built run 22 and ended **SIGNOFF PASS tru: 29
-passed** (five checks not applicable), the record check against the committed
-runs/signoff.csv included, and then our checks passed: the clock tree's slew
-and layers, aged timing, Vt mix, scan shift and the reset simulation
-(runs/signoff_release.rst). It took 76 minutes, and its final DEF is byte
-for byte that of the work build that the record was made on. `make views` and
-`make views-check` then passed on the same build (runs/views.rst), and CI
-passed on a clean clone of commit 8c41a25 with an empty HOME. The commits
-after 8c41a25 change documents and the open-items list only.
+Releases 1.4 and 1.4.1 are signed off. `make signoff` from a clean checkout of
+commit 9b8a9b2 with an empty build folder built run 23, whose final DEF is
+byte for byte that of the work build and of `signoff/base.sha256`, and ended
+**SIGNOFF PASS tru: 29 passed** (five checks not applicable), the record
+check against the committed runs/signoff.csv included. It then ran the ECO on run 23's database and ended
+**SIGNOFF PASS tru_eco: 31 passed**, the record check included, 146 minutes after it
+started. Our own checks (the clock tree's slew and layers, aged timing, Vt mix,
+scan shift and the reset simulation) passed on release 1.4 in that run, and on
+release 1.4.1 on the work build, whose ECO DEF is byte for byte the clean
+build's; in the clean run they were still running when this was written
+(runs/signoff_release.rst). `make views` and
+`make views-check` passed on release 1.4 (runs/views.rst). CI passed on a clean
+clone of the release commit with an empty HOME. The commits after the release
+commit change documents and run records, and add `make eco-lanes2` and
+scripts/clock_arrival.tcl, neither of which `make signoff` runs.
 
-Release 1.3.2 brings the global-route overflow below release 1.2 and puts
-margin back on setup (runs/congestion.rst). The router's update after the
-last repair at global route stopped after three passes while the overflow was
-still falling, and two more updates take it from 23 to 9 tracks. With the
-routes so changed, the path from `quad_valid` to the enable of the clock gate
-`u_reproject/u_counter_gate` failed in the routed ECO. The gate is clocked
-near the root of the tree and its RVT cell needs 57 to 67 ps of setup at SS,
-so the ECO now gives a gate whose enable misses setup the SLVT cell of the
-same footprint. Two gates took it. Release 1.3.1 had put the M5 straps of a
-pair half a pitch apart, lowered the macros around channel A by 4.8 um,
-repaired the data inputs' hold in a pass of its own and made the ECO's clock
-slew relays SLVT. The RTL, the constraints and the netlist are those of
-release 1.3, which had taken 27% of the power and 7.7% of the logic cells off
-release 1.2 by gating each macro's clock with its chip enable, an SLVT clock
-tree, setup repair without its buffering pass and a placed `scan_en` tree
-(runs/recovery.rst).
+Release 1.4 puts 1,965 spare cells into release 1.3.2's layout
+(runs/spare_cells.rst): 137 clusters where the logic is, no logic cell more
+than 24 um from one at placement, 22 port band clusters with flops near the
+mean clock arrival and hold buffers, and a buffer at each reserved quad input.
+The gates and ties are kept from every repair, and the flops sit on ungated
+leaves and in the scan chains. Release 1.4.1 adds the history invalid bit on
+`quad_data[292]`, `STATUS[2]` and ID revision 0x02 by rewiring 59 of them in
+the metal and via layers (runs/eco.rst): no cell is added, removed, moved or
+resized, and only the 99 touched nets are routed, with every other net held as
+it was. Equivalence is proved against the patched RTL's synthesis, and the
+patched bench, coverage, mutants and four faults planted in the new logic pass.
 
-Closed on run 22's whole run: the bench in twelve runs, coverage, mutants,
-gate-level simulation of the synthesized and the routed netlist, equivalence,
-structure, size, placement, macros, grid, crossings, routing with no router
-fault, DRC in the judged rules, LVS, parasitics, corners, clocks, the
-constraints checks, power, IR drop, data slew and load, the goals (512 for
-throughput, 15 cycles of latency, the frozen outline) and setup and hold slack
-in both modes at SS, TT and FF. Hold at FF is +7.1 ps, above the 2.5 ps of
-release 1.2 and above the 4 to 6 ps that flat timing of a chip has been seen to
-read worse inside a block. The plan's placed clock trunk is replaced by the
-tree builder's tree, which meets the two requirements that the trunk was for
-(the specification's clock tree section).
 
 Not met or open:
 
-* Global routing ends its first route 11 tracks over (run 18: 13) and, after
-  the repairs, 9 (run 18: 12), one track on each of 9 edges, every one of them
-  with free tracks left. The limit allows none, so the row stays in
-  signoff/pending. The count is sensitive to the route as a whole: routed
-  afresh under three timing set-ups, run 18's database gave 10 to 168 tracks
-  and run 21's 12 to 18 (runs/congestion.rst).
-* Setup at SS is +1.97 ps, on the fill inputs (`fill_data[58]` into
-  `u_fill/beat_data[58]`), whose budget counts from the mean register arrival
-  of 326.7 ps at SS. That arrival rose from 314.3 ps on release 1.3 to 325.7 ps
-  on release 1.3.1. The rise came with the tree's leaves, which the tree
-  builder made fewer and wider on release 1.3.1's placement (their routed wire
-  is 24% longer, the trunks' the same), but why it chose them so was not found
-  (runs/congestion.rst). The clock gates' enables were not restructured, and
-  two gates now use the SLVT cell for their setup time.
-* The logic cells are 127,788, above the 115,000 that release 1.3 aimed at,
-  and 22 more than release 1.3.1 from the routed ECO. Against release 1.3 they
-  are 2,300 more hold cells, most of them plain buffers on the data inputs,
-  and more cells in cones that setup repair rebuilt (runs/congestion.rst,
-  runs/recovery.rst).
-* The power is 128.5 mW, 27% below release 1.2.
-* The static IR drop is 2.13% (VDD), within the 3% limit.
+* Global routing of run 23 ends its first route 17 tracks over and 17 after
+  the repairs, above release 1.2's 13 and 12, one track on each of 17 edges,
+  all with free tracks left. This is a regression that is not fixed: one
+  attempt (trial j1, clusters kept off the macros' ends) read 20 and 20. The
+  row stays in signoff/pending (runs/congestion.rst).
+* Setup at SS on release 1.4 is +0.1 ps, at `shade_valid` into
+  `u_writeback/credits[0]`. The mean register arrival at SS is 332.6 ps
+  (release 1.3.2: 326.7 ps), with the spare flops on the tree's leaves.
+* The logic cells are 131,841, above the 115,000 that release 1.3 aimed at:
+  1,965 spares and 2,088 more cells of repair than release 1.3.2.
+* With the timing views' own constraints, whose inputs have ideal edges,
+  input hold reads -1.8 ps at SS and -1.4 ps at FF on release 1.4 (sign-off's
+  constraints, with a BUFx4 on each input, read +11.4 and +6.3 ps). A chip that
+  drives the shade or fill inputs with edges sharper than a BUFx4's must time
+  its own hold there (doc/integration.rst).
+* Our own equivalence check of release 1.4.1's netlist view against the
+  patched RTL gives no answer within its 1,200 s (275 registers find no
+  partner, the spare flops among them), so that part of `make eco-views` fails
+  and stays open. The sign-off command's equiv and rtl checks prove the same
+  routed netlist (runs/views.rst).
+* The `tru_eco` rows of runs/signoff.csv were recorded on trial 4 of the ECO,
+  which failed the goal `cells_added` (a TIEHI) and read hold at FF of +4.6 ps;
+  the release's change (trial 6) mends both, and `make signoff` compares it
+  with those rows within the record's tolerance (runs/eco.rst).
+* The set-wins rule of `STATUS.history_invalid_seen` against a clear in the
+  same cycle cannot be seen at the ports, since the interface allows either
+  result inside a register access, so the bench does not check it; the
+  equivalence proof against the RTL covers it.
+* The five clock gates whose enables miss setup on the RVT cell take the SLVT
+  cell in the routed ECO (the front end's counter and configuration bank gates
+  among them). Their enables were not restructured (runs/eco.rst).
 
 The RTL was frozen at commit 1905396, with a core of 334.53 x 223.02 um and a
 die of 336.69 x 225.18 um at 60.0% starting utilization (see the
@@ -134,16 +139,25 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's source checks (lock, design, bench, coverage,
-mutants), synthesis and the layout at full size through detailed routing with
-the routed-design checks, the equivalence check of the routed netlist against
-the RTL, the early sign-off on the placed design, and the floorplan check.
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-whole sign-off and our own checks. `make model` runs the two protocol models
-(it needs Debian's rumur, outside CI). After `make signoff`, `make views`
-writes the hand-off views (GDS with its database and DEF, LEF, aged SS and FF
-timing models, netlists, parasitics, constraints and the pin order) into
-build/views, and `make views-check` reads each one back. `make lanes2` runs
-the workload on a two-lane build. CI takes about 20 minutes (18.6 minutes on a clean clone of release 1.3.2 with an empty HOME, with the release's whole sign-off run beside it).
+mutants), the bench of release 1.4.1 on the patched copy (lock, design,
+bench of `signoff/tru_eco.toml`), synthesis and the layout at full size
+through detailed routing with the routed-design checks, the equivalence check
+of the routed netlist against the RTL, the early sign-off on the placed design,
+and the floorplan check. `make signoff` rebuilds everything from a clean
+checkout to GDS, runs the whole sign-off and our own checks on release 1.4,
+checks its final DEF against `signoff/base.sha256`, then applies `eco/` to a
+copy, synthesizes it, runs the metal-only ECO on release 1.4's database
+(`make eco-layout`) and runs the whole sign-off (`signoff/tru_eco.toml`) and
+our own checks on release 1.4.1. `make model` runs the two protocol models (it
+needs Debian's rumur, outside CI). After `make signoff`, `make views` writes
+the hand-off views (GDS with its database and DEF, LEF, aged SS and FF timing
+models, netlists, parasitics, constraints and the pin order) into build/views,
+and `make views-check` reads each one back; `make eco-views` does both for
+release 1.4.1 into build/views_eco. `make lanes2` and `make eco-lanes2` run
+the workload on two-lane builds. `make spare-report` gives the spare-cell
+tables and picture. CI takes about 25 minutes (23.4 minutes on a clean
+clone of the release commit with an empty HOME, with the release's
+`make signoff` running beside it).
 
 The project needs the installed tools that tools/README.rst lists (synthesis,
 layout, simulation and equivalence), the OpenROAD flow scripts and ASAP7 kit in
@@ -158,9 +172,10 @@ may be a link to a cache folder.
 | model/ | the reference model, our macro and cell models, the Murphi protocol models |
 | tb/, tests/ | the top-level testbench, unit benches, our own test inputs |
 | constraints/ | the grade setup and the constraints of each mode |
-| flow/ | floorplan, pins, power grid, scan, clock tree, routing and ECO hooks and settings |
+| flow/ | floorplan, pins, power grid, spare cells, scan, clock tree, routing and ECO hooks and settings, and the metal-only ECO's sessions |
+| eco/ | release 1.4.1: the RTL, model and bench patches, the change on spare cells, its design description |
 | scripts/ | our own checks of what the sign-off command does not measure |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configurations of releases 1.4 and 1.4.1, the locked limits, release 1.4's DEF hash and the open items |
 | tools/ | everything that names the tools: commands, synthesis script, versions |
 | runs/ | the run table and the record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review, verification plan |
