@@ -41,9 +41,8 @@ run 23 from synthesis to GDS, signed it off and ran our own checks, checked the 
 ``signoff/base.sha256``, synthesized the patched RTL, ran the ECO on run 23's database, signed that off
 and ran our own checks on it. Release 1.4 ended **SIGNOFF PASS tru: 29 passed** (record included), with its final DEF equal to
 ``signoff/base.sha256``, and release 1.4.1 ended **SIGNOFF PASS tru_eco: 31 passed**. The ECO's final DEF is byte for byte the work
-build's. The two sign-offs had passed 146 minutes into the run. Our own checks passed on release 1.4 in the
-run, and on release 1.4.1 on the work build, whose ECO DEF is byte for byte the clean build's (the table
-below); the run's own checks on release 1.4.1 were still running when this was written.
+build's. Our own checks passed on both releases (the table below), and the run ended without an error after
+161 minutes.
 
 Our own checks on 1.4 and 1.4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

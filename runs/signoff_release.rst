@@ -66,6 +66,9 @@ build's, and ran release 1.4.1's whole sign-off at ``-j 4``::
     PASS  record       20 of 20 items passed
     SIGNOFF PASS tru_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
+Our own five checks then passed on release 1.4.1 as well, and ``make signoff`` ended without an error
+after 161 minutes.
+
 Run 22 (release 1.3.2)
 ----------------------
 

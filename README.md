@@ -67,12 +67,10 @@ commit 9b8a9b2 with an empty build folder built run 23, whose final DEF is
 byte for byte that of the work build and of `signoff/base.sha256`, and ended
 **SIGNOFF PASS tru: 29 passed** (five checks not applicable), the record
 check against the committed runs/signoff.csv included. It then ran the ECO on run 23's database and ended
-**SIGNOFF PASS tru_eco: 31 passed**, the record check included, 146 minutes after it
-started. Our own checks (the clock tree's slew and layers, aged timing, Vt mix,
-scan shift and the reset simulation) passed on release 1.4 in that run, and on
-release 1.4.1 on the work build, whose ECO DEF is byte for byte the clean
-build's; in the clean run they were still running when this was written
-(runs/signoff_release.rst). `make views` and
+**SIGNOFF PASS tru_eco: 31 passed**, the record check included. Our own checks
+(the clock tree's slew and layers, aged timing, Vt mix, scan shift and the reset
+simulation) passed on both releases, and the run ended without an error after
+161 minutes (runs/signoff_release.rst). `make views` and
 `make views-check` passed on release 1.4 (runs/views.rst). CI passed on a clean
 clone of the release commit with an empty HOME. The commits after the release
 commit change documents and run records, and add `make eco-lanes2` and
