@@ -25,10 +25,21 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The stacks are cut to 8 rows under the wider M8 straps, so that their M6 landings stay within M6's
-# maximum width of 0.64 um and every V7 keeps 11 nm of M7 at both ends. The cut pitch keeps V6 and V7
+# The stacks are cut to at most 8 rows under the wider M8 straps, so that their M6 landings stay within
+# M6's maximum width of 0.64 um and every V7 keeps 11 nm of M7 at both ends. The cut pitch keeps V6 and V7
 # 45 nm apart.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+#
+# Each stack's landing takes the M6 tracks over its height from the wires that run west to east: 0.6 um
+# with 8 rows, at every crossing of an M5 strap with an M8 strap of its net. Most of the gcell edges over
+# capacity in run 23's global route stood beside a strap column (runs/congestion.rst). The grid is built
+# here with 8 rows, for the placement and the tree, and flow/route_prepare.tcl builds it again with 2 rows
+# (landings of 0.16 um) before global routing, so that the placement, spares and tree of run 23 stay.
+# Built with 2 rows from the floorplan on, the placement moved, and hold at FF fell to +0.2 ps at the fill
+# inputs (trial m1 of runs/congestion.rst).
+if {![info exists pdn_stack_rows]} {
+    set pdn_stack_rows 8
+}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $pdn_stack_rows
 
 # mesh
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -1,5 +1,13 @@
 # Global route: layers and the split timing repair
 
+# The grid again, with two rows of cuts in its stacks from M5 to M8 in place of eight, which frees M6 beside
+# the strap columns for the wires that run west to east (flow/pdn.tcl). Its straps, rails and pins are
+# those of the floorplan's grid.
+pdngen -ripup
+pdngen -reset
+set pdn_stack_rows 2
+source $::env(BLOCK_FLOW)/pdn.tcl
+pdngen
 source $::env(BLOCK_FLOW)/layers.tcl
 source $::env(BLOCK_FLOW)/hold_repair.tcl
 source $::env(BLOCK_FLOW)/design_repair.tcl
