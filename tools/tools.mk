@@ -108,6 +108,15 @@ EQ_LIBS = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,L R SL, \
     $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 EQ_BUDGET_S ?= 1200
 
+# A metal-only ECO keeps its new registers in spare flops. The copy of the netlist gives each the instance
+# name that synthesis of the patched RTL gave the register, because the check pairs registers through the
+# synthesis ladder, and with five new registers unnamed it found no relation at all. The names only guide
+# the search, since the registers stay free and the certificate is proved.
+EQ_ECO_CHANGE ?=
+EQ_ECO_REGISTERS ?=
+EQ_NETLIST_OPTIONS = $(if $(EQ_ECO_CHANGE),--eco-change $(EQ_ECO_CHANGE) --ladder $(SYNTH_DIR)/stages/ladder.txt \
+    $(foreach register,$(EQ_ECO_REGISTERS),--eco-register '$(register)'))
+
 .PHONY: equivalence
 equivalence:
 	test -f $(EQ_NETLIST)
@@ -119,7 +128,7 @@ equivalence:
 	gatesyn ref --top tru $(addprefix -G ,$(RTL_PARAMETERS)) $(addprefix --lib ,$(EQ_LIBS)) \
 	    --remove-port scan_out -o $(EQ_WORK)/in/ref.v $(SYNTH_RTL) > $(EQ_WORK)/ref.log 2>&1 || \
 	    (tail -20 $(EQ_WORK)/ref.log; exit 1)
-	python3 tools/eq_netlist.py tru $(EQ_NETLIST) $(EQ_WORK)/in/net.v scan_out
+	python3 tools/eq_netlist.py tru $(EQ_NETLIST) $(EQ_WORK)/in/net.v scan_out $(EQ_NETLIST_OPTIONS)
 	cp -r $(SYNTH_DIR)/stages $(EQ_WORK)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
