@@ -244,6 +244,10 @@ eco-synth: eco-source
 # (flow/metal_eco.tcl), a route of the touched nets alone (flow/metal_eco_route.tcl), their wiring spliced
 # into the first session's DEF, and that DEF as the finishing step's database of the flow variant eco.
 ECO_CHANGE = eco/history_invalid.tcl
+# The RTL register that each flop of the change holds, by the change's name for the flop's output
+ECO_REGISTERS = invalid_in_n=u_reproject/history_invalid_in bank0_n=u_reproject/history_invalid_bank[0] \
+    bank1_n=u_reproject/history_invalid_bank[1] taken_n=u_reproject/history_invalid_taken \
+    seen_n=u_config/history_invalid_flag
 ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/tru/eco
 ECO_LOGS = $(LAYOUT_WORK)/logs/asap7/tru/eco
 ECO_ENV = ECO_BASE_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_CHANGE=$(ECO_CHANGE) ECO_TOUCHED=$(ECO_RESULTS)/touched_nets.txt \
@@ -281,7 +285,8 @@ spare-report:
 # Hand-off views of release 1.4.1 and their read-back, in a folder of their own
 .PHONY: eco-views
 eco-views:
-	$(MAKE) views views-check LAYOUT_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_eco SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) views views-check LAYOUT_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_eco SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    EQ_ECO_CHANGE=$(ECO_CHANGE) EQ_ECO_REGISTERS="$(ECO_REGISTERS)"
 
 # Release 1.4.1's picture: the ECO's touched nets over the units (doc/layout_eco.png, a generated file
 # committed with its generator)
