@@ -365,6 +365,42 @@ proc speed_up_clock_gates {round} {
     }
 }
 
+# Hold buffers on late paths
+# A buffer that hold repair added stays after the tree under it changes, and setup repair neither removes
+# nor shrinks it. Run 24 ended its rounds at 0.4 ps of setup from scan_in[42] through eight such buffers,
+# with 31 ps of hold to spare. On an end under 3 ps of setup, each hold buffer on its worst path takes a
+# BUFx2 of its Vt if that leaves 7 ps of hold through it at FF, as the hold repair aims, until the end has
+# the 10 ps that the setup repair aims at.
+proc lighten_hold_buffers {round} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 3.0 -group_path_count 50 \
+        -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            if {![regexp {^(hold\d+)/Y$} $name -> inst_name]} continue
+            set inst [$block findInst $inst_name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUFx(3|4|4f|5|6f)(_ASAP7_75t_\w+)$} $master -> size flavour]} continue
+            set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0] slack]
+            if {$setup >= 10.0} break
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells */BUFx2$flavour] 0]
+            set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast \
+                -through [get_pins $inst_name/Y]] 0] slack]
+            set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0] slack]
+            if {$hold < 7.0 || $after <= $setup} {
+                replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            puts [format "ECO hold buffer: %s %s to BUFx2, setup %.1f to %.1f ps, hold %.1f ps (round %d)" \
+                $inst_name $master $setup $after $hold $round]
+            incr count
+        }
+    }
+    puts "ECO hold buffer: $count made smaller in round $round"
+}
+
 # One round: repair on the extraction, route the touched nets again and extract once more
 proc eco_round {round} {
     set block [ord::get_db_block]
@@ -396,6 +432,7 @@ proc eco_round {round} {
     if {[worst_slack -max -corner slow] < 10.0} {
         repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_OPTIONS) -verbose
     }
+    lighten_hold_buffers $round
 
     # Hold with the delay cells, at ends under 7 ps on extracted wires. On sign-off's extraction this session
     # reads hold within 1.4 ps of sign-off (run 17, a fill input), because a port's input delay counts from
@@ -431,9 +468,10 @@ report_slew before
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
-# Routing the touched nets again takes back a few ps of what the repair gained. A round that leaves setup or
-# hold under 3 ps on the extraction, or a data pin over the slew limit, is followed by another, up to four
-# rounds. Run 20 stopped after one round with setup and hold met and two pins at up to 129.6 ps.
+# Routing the touched nets again takes back a few ps of what the repair gained. A round that leaves setup
+# under 3 ps or hold under the repair's 7 ps on the extraction, or a data pin over the slew limit, is followed
+# by another, up to four rounds. Run 20 stopped after one round with setup and hold met and two pins at up to
+# 129.6 ps. Sign-off's hold bar at FF is 6 ps, and this session has read hold up to 0.9 ps above sign-off.
 for {set round 1} {$round <= 4} {incr round} {
     eco_round $round
     set setup [worst_slack -max -corner slow]
@@ -442,7 +480,7 @@ for {set round 1} {$round <= 4} {incr round} {
     report_checks -path_delay max -corner slow -group_path_count 3 -format end
     report_checks -path_delay min -corner fast -group_path_count 3 -format end
     set slew_pins [report_slew "round $round"]
-    if {$setup >= 3.0 && $hold >= 3.0 && $slew_pins == 0} break
+    if {$setup >= 3.0 && $hold >= 7.0 && $slew_pins == 0} break
 }
 report_slack after
 report_slew after
