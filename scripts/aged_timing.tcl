@@ -85,6 +85,20 @@ if {[info exists ::env(CHECK_MODE)]} {
     }
     puts $result [list parasitics $parasitics]
     close $result
+
+    # pins asked for by name (CHECK_ENDPOINTS), such as the ends of an ECO's new paths
+    if {[info exists ::env(CHECK_ENDPOINTS)]} {
+        set report [open $report_dir/endpoints_${mode}_${corner}.txt w]
+        foreach name $::env(CHECK_ENDPOINTS) {
+            set pin [get_pins $name]
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths -path_delay $delay -to $pin] 0]
+                set slack [expr {$path eq "" ? "none" : [get_property $path slack]}]
+                puts $report [list $delay $name $slack]
+            }
+        }
+        close $report
+    }
     exit 0
 }
 
