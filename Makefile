@@ -32,15 +32,18 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def -j 4 --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan
 
+# Six jobs keep one whole run within the machine's memory; the two runs go one after the other.
+SIGNOFF_JOBS ?= 6
+
 # Whole sign-off from a clean build, then our own checks, first of release 1.4 and then of release 1.4.1, the
 # metal-only ECO on its database. The checks run even when sign-off fails, and either failure fails the
 # target. The base's final DEF must be release 1.4's (signoff/base.sha256).
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/tru; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tru; status=$$?; \
 	    $(MAKE) -k checks || exit 1; test $$status -eq 0 || exit $$status
 	$(MAKE) base-check
 	$(MAKE) eco-synth eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/tru_eco; status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tru_eco; status=$$?; \
 	    $(MAKE) -k checks $(ECO_CHECK_VARIABLES) || exit 1; exit $$status
 
 # The hash of release 1.4's final DEF, a generated file committed with this target
