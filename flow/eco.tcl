@@ -288,7 +288,11 @@ proc repair_clock_slew {round} {
         foreach iterm $far {
             set far_slew [expr {max($far_slew, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
         }
-        if {$far_slew - $driver_slew < 10.0} continue
+
+        # The first buffer behind a clock gate may not grow (above). Where its own slew puts loads over the
+        # 50 ps limit, they get a buffer as well: run 24 left the branch of filter lane 0's gate at 51.2 ps.
+        set limited [expr {[behind_clock_gate $inst] && $far_slew > 50.0}]
+        if {$far_slew - $driver_slew < 10.0 && !$limited} continue
 
         # Far loads on opposite sides of the driver get a buffer each. One buffer at the middle of all
         # of them stood beside the driver and was added again in every round (spare-cell layout, the
