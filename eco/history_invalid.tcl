@@ -84,7 +84,9 @@ gate bank1_b spare_l69_buf4 spare_l69_buf4 {A bank1_near}
 gate bank1_c spare_l113_buf4 spare_l113_buf4 {A bank1_b}
 gate bank1_d spare_l74_buf4 spare_l74_buf4 {A bank1_c}
 gate bank1_east spare_l112_buf4 spare_l112_buf4 {A bank1_d}
-gate enable1 spare_l22_ao21 spare_l22_ao21 {A1 enable1_old A2 bank1_east}
+# An OA21 with both A inputs on one signal is an AND2. On run 24 the AO21 of this cluster left an M2 end
+# of line between its A2 pin and the cluster's tie-low net, with either signal on A2.
+gate enable1 spare_l22_oa21 spare_l22_oa21 {A1 enable1_old A2 enable1_old B bank1_east}
 rewire hold310721 A enable1
 
 # STATUS[2], set by a registered tile with the bit and cleared by writing 1, a set winning over a clear

@@ -50,7 +50,13 @@ set_routing_layers -signal M2-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 global_route -verbose
-detailed_route -verbose 1
+set drc_report [file rootname $::env(ECO_ROUTED_DEF)]_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+puts "ECO route: $markers router violations left ($drc_report)"
+if {$markers} {
+    error "metal_eco_route.tcl: the router left $markers violations on the touched nets"
+}
 set faults [check_wiring]
 set unrouted 0
 foreach name [dict keys $touched] {
