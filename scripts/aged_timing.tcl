@@ -90,7 +90,11 @@ if {[info exists ::env(CHECK_MODE)]} {
     if {[info exists ::env(CHECK_ENDPOINTS)]} {
         set report [open $report_dir/endpoints_${mode}_${corner}.txt w]
         foreach name $::env(CHECK_ENDPOINTS) {
-            set pin [get_pins $name]
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                puts $report [list missing $name]
+                continue
+            }
             foreach delay {max min} {
                 set path [lindex [find_timing_paths -path_delay $delay -to $pin] 0]
                 set slack [expr {$path eq "" ? "none" : [get_property $path slack]}]
