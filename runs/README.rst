@@ -33,6 +33,7 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 21     ECO, routed and filled  +1.3 ps    0         +5.1 ps    11 / 23     0     127,766    51,587 um2 69%  49c1736d3f02
 22     ECO, routed and filled  +1.7 ps    0         +7.0 ps    11 / 9      0     127,788    51,589 um2 69%  49c1736d3f02
 23     ECO, routed and filled  +2.1 ps    0         +7.2 ps    17 / 17     0     131,841    52,451 um2 70%  49c1736d3f02
+24     ECO, routed and filled  +7.4 ps    0         +7.0 ps    11 / 10     0     131,905    52,500 um2 70%  49c1736d3f02
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -97,8 +98,12 @@ route-check run. Run 23 is run 22's netlist and flow with 1,965 spare cells plac
 slew repair that the new placement needed (no stronger buffer behind a clock gate, one slew buffer for each
 group of far loads). Sign-off's slack check read setup +0.1 ps at SS and hold +6.3 ps at FF, and its
 global route ends 17 tracks over at the first route and after the repairs (``congestion.rst``, with trial
-j1). Run 23 is the layout of release 1.4. Release 1.4.1 is run 23 with the metal-only ECO of
-``eco.rst``, whose four trials on run 23's database are recorded there.
+j1). Run 23 was the first layout of release 1.4 (commit 9b8a9b2), with the metal-only ECO of ``eco.rst``
+as release 1.4.1. Run 24 replaces it: run 23's placement, spares and tree, with the power grid's stacks
+from M5 to M8 built again with two rows of cuts before global routing, which reads 11 and 10 tracks over
+(``congestion.rst``), and the timing ECO's smaller hold buffers on late paths and relay buffers behind a
+clock gate. Run 24 is the layout of release 1.4, and release 1.4.1 is run 24 with the ECO of ``eco.rst``
+(trial 8).
 
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
@@ -113,7 +118,8 @@ Records
 * ``model.rst``: the protocol models.
 * ``electrical.rst``: run 13, the slew of the test_mode net and of the clock tree at SS.
 * ``congestion.rst``: where global routing overflows on run 14 and three attempts on it, run 20's
-  overflow, its cause at the power straps, the trials and runs 21 and 22.
+  overflow, its cause at the power straps, the trials and runs 21 and 22, run 23's regression and the
+  stacks of run 24.
 * ``clock_tree.rst``: the clock tree's slew and latency, four tree attempts and what the flow keeps.
 * ``power_grid.rst``: the power grid's via stacks, the DRC they broke and the IR drop.
 * ``slew.rst``: data slew at sign-off against the flow, the scan enable trees, slew repair after routing and the ECO margins.

@@ -297,14 +297,14 @@ The arrivals are read as in the table above, on each layout's ECO extraction. i1
 at FF is below release 1.2's 2.5 ps, and it has more cells and more overflow. Its setup gain comes with
 the later tree, because the port budgets count from the mean register arrival.
 
-Release 1.4 (run 23, spare cells)
----------------------------------
+Run 23, spare cells
+-------------------
 
 Run 23 is release 1.3.2's flow with 1,965 spare cells placed after the first global placement
 (runs/spare_cells.rst). Its global route ends the first route 17 tracks over and, after the repairs and the
 four updates of ``flow/route_overflow.tcl``, 17 tracks over (``GRT-9010``: 17 edges, all with free
 tracks). Both figures are above release 1.2's 13 and 12, so the row in ``signoff/pending`` now stands for a
-regression, which is not fixed. The edges of the last congestion report lie at the seams of channel B's
+regression. The edges of the last congestion report lie at the seams of channel B's
 banks 2 and 3 (x 170 to 192 um, y 76 to 82 um), where run 22 also ran over, in the crossbar field at
 y 26 um, and at the top of channel B. The nearest spare cluster to the seams, ``l85``, sits 6 to 15 um from
 them.
@@ -313,7 +313,7 @@ Trial j1 kept every cluster centre 6 um off the ends of the macros next to it (4
 on the idea that the clusters' pins add to the seams. It read 20 tracks at the first route and 20 after
 the repairs, worse than run 23, so it was not kept. The figure's spread from one route to the next on the
 same database (9 to 18 tracks on runs 18, 21 and 22, above) is as large as the change that the spares
-bring, and no attempt beyond j1 fitted in this release's work.
+bring.
 
 ========================  ===========  ==============
 layout                    first route  after repairs
@@ -323,3 +323,50 @@ run 22 (release 1.3.2)    11           9
 run 23 (release 1.4)      17           17
 trial j1                  20           20
 ========================  ===========  ==============
+
+Release 1.4 (run 24): thinner stacks under the M8 straps
+--------------------------------------------------------
+
+Where run 23 ran over. Of the 17 edges of its first route, 16 are horizontal and 11 are on M6, and 11 of
+the 16 lie in or next to a gcell that holds an M5 strap (the straps stand every 5.4 um, the gcells are
+0.57 um wide). At every
+crossing of a strap with an M8 strap of its net, the stack from M5 to M8 lands on M6 with a shape 0.6 um
+tall and 0.054 um wide, eight rows of cuts, which takes nine M6 tracks at that gcell. Over a macro M6 is
+the one layer that runs west to east, and four of the 17 edges lie there with a capacity of one track.
+The grid is release 1.2's, and the spares moved the logic and its wires over it. A sample edge of run 23's first route, at (78.7, 102.6) um::
+
+    VSS wire M6 79.353 102.78 79.407 103.38
+    VSS via via6_7_120_1200_8_1_78_78 box 79.353 102.78 79.407 103.38
+
+Two rows of cuts give a landing 0.13 um tall. The trials were judged at global route; the first three
+start from run 23's scripts.
+
+=====================================================  ===========  ==============  ==========================
+layout                                                 first route  after repairs   timing after the ECO
+=====================================================  ===========  ==============  ==========================
+run 23                                                 17           17              +2.1 / +7.2 ps (session)
+k1, 100 router passes in place of 30                   17           17              not routed
+k2, placement resumed around the held spares           19           17              not routed
+k3, stacks of 4 rows from the floorplan on             13           13              +4.1 / +4.3 ps (session)
+m1, stacks of 2 rows from the floorplan on             6            3               +7.5 / +1.3 ps (session)
+run 24, stacks of 2 rows from global routing on        11           10              +7.4 / +7.0 ps (session)
+=====================================================  ===========  ==============  ==========================
+
+Timing is setup at SS and hold at FF as the timing ECO's session reads them at its end. k1 changed nothing,
+because the router stops once every edge over its derated capacity still has free tracks (``GRT-9010``),
+which it reached after 26 passes either way. k2 resumed the global placement with the spares held, so
+that their area entered the placer's density aim, and was not better. k3 and m1 build the grid with fewer
+rows from the floorplan on. The placer then sees the freer M6 and moves the logic, and the tree and the
+repairs follow it. m1 routed best, but sign-off read hold at FF at +0.2 ps (func, ``u_fill/beat_data``,
+the fill inputs), where the port registers behind the fill's beat gate were clocked 52 ps after the mean
+arrival, and its timing ECO could not add hold delay there within the setup margin.
+
+Run 24 keeps run 23's placement, spares and tree (its DEF through the tree equals run 23's), and
+``flow/route_prepare.tcl`` builds the grid again with two rows before global routing. The straps, rails,
+vias below M5 and pins are the floorplan's. Its first route ends 11 tracks over and the repairs leave 10,
+both under release 1.2's 13 and 12, so the regression is fixed. The ten edges of the last report are at
+channel B's seam of banks 2 and 3 (x 165 to 190 um, y 75 to 79 um, six), in the crossbar field (y 20 and
+27 um, two) and in channel A (x 76 to 79 um, two). The limit allows none, so the row in
+``signoff/pending`` stays, with run 24's figures. The stacks of two rows carry the same current with four
+times the resistance of a stack of eight, and sign-off's IR drop on run 24 is given in ``README.md``.
+
