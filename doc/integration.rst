@@ -6,7 +6,7 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 23, the layout of release 1.4, read from the
+The figures are those of run 24, the layout of release 1.4, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
 another run. Release 1.4.1 is the same layout with a change in the metal and
 via layers only, and differs where `Release 1.4.1`_ says. The release notes
@@ -68,28 +68,28 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 23), with an ideal clock edge at the block's clock pin
+is read from them (run 24), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 710.1 ps at SS and must not change before 257.1 ps. The hold times
-are large because the block's registers are clocked about 333 ps after its pin
-at SS (see `Clocks`_).
+arrive by 713.8 ps at SS and must not change before 259.7 ps. The hold times
+are large because the block's registers are clocked about 324 ps after its pin
+at SS on run 24 (see `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             292 in   710.1              257.1             739.2              181.6
-``quad_ready``   1 out    570.8              435.6             360.8              266.9
-fill             513 in   806.6              247.6             811.7              181.6
-``fill_ready``   1 out    583.6              425.2             369.2              265.7
-shade            129 in   767.3              279.2             793.1              182.2
-``shade_ready``  1 out    560.6              411.1             354.5              256.2
-result           153 out  581.6              389.2             361.2              237.0
-``drain_ready``  1 in     784.6              242.2             794.0              172.6
-drain            258 out  639.7              403.3             378.9              245.5
-register         41 in    9,625.8            20.1              9,825.8            22.1
-register         33 out   471.9              254.2             238.6              136.7
+quad             292 in   713.8              259.7             739.7              178.9
+``quad_ready``   1 out    569.2              435.8             358.1              266.2
+fill             513 in   813.6              252.7             816.8              178.8
+``fill_ready``   1 out    569.4              403.7             363.7              257.6
+shade            129 in   792.9              280.2             804.5              180.0
+``shade_ready``  1 out    554.0              410.6             351.3              255.6
+result           153 out  570.9              393.9             351.0              240.1
+``drain_ready``  1 in     785.2              240.8             794.3              173.2
+drain            258 out  633.3              403.2             379.5              245.3
+register         41 in    9,626.6            21.6              9,826.8            23.4
+register         33 out   487.5              248.2             244.3              133.5
 ===============  =======  =================  ================  =================  ================
 
 Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:291]`` and
@@ -176,22 +176,25 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-The workload's power on run 23 is 128.9 mW at TT (release 1.3.2: 128.5 mW,
-release 1.2: 175.3 mW). The 0.33 mW more than release 1.3.2 are the spare
-flops' clock pins (0.37 mW at TT in runs/spare_cells.rst) and the spares'
-leakage. On run 22 the 20 macros took 55.9 mW, 28.0 mW of which is the
-specification's fixed figure for each macro, the registers 27.6 mW and the
-clock network 13.8 mW.
+The workload's power on run 24 is 129.5 mW at TT (release 1.3.2: 128.5 mW,
+release 1.2: 175.3 mW). Run 23, with the same spares, read 128.9 mW, and its
+0.33 mW more than release 1.3.2 are the spare flops' clock pins (0.37 mW at TT
+in runs/spare_cells.rst) and the spares' leakage. Run 24's further 0.59 mW come
+from the sizing that the repair on global routes gives every cell: on the new
+routes 14,932 cells took another size or Vt than on run 23, and SLVT rose from
+12.8% to 17.2% of the cells. On run 22 the 20 macros took
+55.9 mW, 28.0 mW of which is the specification's fixed figure for each macro,
+the registers 27.6 mW and the clock network 13.8 mW.
 Each macro's clock is gated by its chip enable, so a macro draws clock power
 only in the cycles that it is read or written (the specification's scan and
 clock gate section). Note that the macros' Liberty gives the clock pin's energy
 with no condition on the chip enable, so the saving against release 1.2 rests
 on the real macros' idle clock energy being near zero. The static IR limit is
 3% of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
-levels add. The block's own analysis of run 23, at 128.9 mW with a bump array
-at 50 um on its M9 straps, read 2.10% (14.7 mV) on VDD, the worst at a clock
-buffer at (75.1, 189.8 um), and 2.41% (16.9 mV) on VSS, the worst at a clock
-buffer at (96.2, 139.9 um). That leaves 0.59 points of the 3% on VSS for the
+levels add. The block's own analysis of run 24, at 129.5 mW with a bump array
+at 50 um on its M9 straps, read 2.40% (16.8 mV) on VDD, the worst at a clock
+buffer at (75.3, 101.8 um), and 2.68% (18.8 mV) on VSS, the worst at a clock
+buffer at (96.2, 139.9 um). That leaves 0.32 points of the 3% on VSS for the
 chip's own drop up to the block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
 VSS straps stand half a pitch apart since release 1.3.1, which the chip does
 not see: its straps are M8 and M9.
@@ -200,7 +203,7 @@ Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 483 flops (run 23), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
+flops. The longest holds 483 flops (run 24), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -284,54 +287,54 @@ sees no change. The register map gains ``STATUS[2]``,
 The change is made in the metal and via layers alone, so outline, pins, cells,
 clock tree, power grid and the placement of every cell are those of release
 1.4, and the chip can take the same base layers. ``quad_data[292]`` gets timing
-arcs that it had none of. In its timing views it is captured by a register of
-the west port band behind the pin's buffer and four hold buffers:
+arcs that it had none of. In the timing views of release 1.4.1 (run 24) it is
+captured by a register of the west port band behind the pin's buffer and five
+hold buffers:
 
-===================  ========================  =========================
-arc of quad_data[292]  SS                        FF
-===================  ========================  =========================
-setup to gpu_clk      -120.5 to -71.7 ps        -112.4 to -82.3 ps
-hold to gpu_clk       203.8 to 248.0 ps         156.2 to 185.8 ps
-pin capacitance       0.85 fF                   0.92 fF
-===================  ========================  =========================
+=========================  ========================  =========================
+arc of ``quad_data[292]``  SS                        FF
+=========================  ========================  =========================
+setup to gpu_clk           -72.8 to -23.7 ps         -89.4 to -59.4 ps
+hold to gpu_clk            165.1 to 208.6 ps         137.7 to 166.8 ps
+pin capacitance            0.78 fF                   0.85 fF
+=========================  ========================  =========================
 
-So the bit must arrive by 812 ps at SS after the clock edge at TRU's pin, at
-the latest, which is later than every other quad input (710.1 ps), and hold
-for at least 248 ps, within the quad group's 257.1 ps. The other groups' arcs
-in the views of release 1.4.1 (``make eco-views``) are those of release 1.4
-within 0.3 ps, except the register outputs' greatest clock-to-output at SS,
-1.1 ps longer (473.0 ps).
+So the bit must arrive by 764 ps at SS after the clock edge at TRU's pin, at
+the latest, which is later than the quad group's 713.8 ps, and hold for at
+least 209 ps, within the quad group's 259.7 ps. The other arcs in the views of
+release 1.4.1 (``make eco-views``) are those of release 1.4 within 0.4 ps,
+except the shade inputs' latest arrival at FF, 0.5 ps later (805.0 ps).
 
 Open items
 ----------
 
-The figures are of run 23 (release 1.4) unless said otherwise.
+The figures are of run 24 (release 1.4) unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
 sign-off                      the release notes (doc/release.rst) give the verdicts of the whole
                               sign-off runs of releases 1.4 and 1.4.1. Release 1.4's slack is
-                              +0.1 ps of setup at SS, on ``shade_valid`` into
-                              ``u_writeback/credits[0]``, and +6.3 ps of hold at FF. Hold
+                              +7.1 ps of setup at SS, on ``fill_data[373]`` into
+                              ``u_fill/beat_data[373]``, and +6.8 ps of hold at FF. Hold
                               inside a block has been seen to read 4 to 6 ps worse in flat
-                              timing at a top than alone, which +6.3 ps covers. Setup leaves
-                              the chip no margin at the shade inputs
-data slew                     0 pins over the 100 ps limit, worst 93.6 ps at SS
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 48.2 ps at
+                              timing at a top than alone, which +6.8 ps covers. Setup leaves
+                              the chip 7.1 ps at the fill inputs
+data slew                     0 pins over the 100 ps limit, worst 91.5 ps at SS
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 47.4 ps at
                               SS, and every upper net on M6 and M7 (our clock-tree check, on
                               sign-off's extraction)
-global route                  17 tracks over at the first route and 17 after the repairs on
-                              the global routes, one on each of 17 edges, all with free tracks
-                              left, and both above release 1.2's 13 and 12. The router finishes
-                              with no fault (see signoff/pending)
-IR drop                       2.41% (VSS) and 2.10% (VDD) of 3% used by the block, which
-                              leaves 0.59 points for the chip
-timing views                  within 4.66 ps of the block at 60 ports, on the pessimistic side
+global route                  11 tracks over at the first route and 10 after the repairs on
+                              the global routes, both under release 1.2's 13 and 12
+                              (runs/congestion.rst). The router finishes with no fault (see
+                              signoff/pending)
+IR drop                       2.68% (VSS) and 2.40% (VDD) of 3% used by the block, which
+                              leaves 0.32 points for the chip
+timing views                  within 4.76 ps of the block at 60 ports, on the pessimistic side
 input hold, ideal edges       with the constraints of the timing views, whose inputs have no
-                              driving cell and so ideal transitions, hold reads -1.8 ps at SS
-                              and -1.4 ps at FF (sign-off's constraints, with a BUFx4 driving
-                              each input, read at least +11.4 ps at SS and +6.3 ps at FF). A
+                              driving cell and so ideal transitions, hold reads -1.2 ps at SS
+                              and +1.0 ps at FF (sign-off's constraints, with a BUFx4 driving
+                              each input, read at least +12.3 ps at SS and +6.8 ps at FF). A
                               chip that drives the shade or fill inputs with edges sharper than
                               a BUFx4's must time its own hold there
 shift mode                    no timing view, the chip times shift from the netlist and SPEF

@@ -3,7 +3,7 @@ Metal-only ECO of release 1.4.1
 
 Release 1.4.1 adds the history invalid bit (``quad_data[292]``), ``STATUS.history_invalid_seen`` and the ID
 revision 0x02 to release 1.4 in the metal and via layers alone. The change is ``eco/history_invalid.tcl``
-on release 1.4's final database (run 23), run by ``make eco-layout``:
+on release 1.4's final database (run 24), run by ``make eco-layout``:
 
 1. ``flow/metal_eco.tcl`` connects the change's gates. Each gate takes a named spare cell, whose inputs
    leave their cluster's tie-low net. No cell is added, removed, moved or resized. Every net whose pins
@@ -16,10 +16,11 @@ on release 1.4's final database (run 23), run by ``make eco-layout``:
 4. ``flow/metal_eco_finish.tcl`` reads the spliced DEF as the database of the flow variant ``eco``, and the
    flow's finishing steps write its final DEF, netlist and GDS.
 
-The base's nets that the change taps were found by simulating release 1.4's netlist on random register
+The base's nets that the change taps were found by simulating the base's netlist on random register
 values (``scripts/net_function.py``): the tile-start decode of stage 1 (``u_reproject/_2152_``, its
 complement), the register port's access and write strobes, the decodes of registers 6 and 9, the reset of
-the configuration registers and the write data bit 2.
+the configuration registers and the write data bit 2. They were found on run 23, the first layout with
+spares, and each name carries the same function on run 24, which has run 23's placement and tree.
 
 Spares used
 -----------
@@ -73,7 +74,7 @@ bank1_b           spare_l69_buf4                             BUFx4_R     110.9  
 bank1_c           spare_l113_buf4                            BUFx4_R     165.9    51.7
 bank1_d           spare_l74_buf4                             BUFx4_R     169.4    61.4
 bank1_east        spare_l112_buf4                            BUFx4_R     224.6    66.0
-enable1           spare_l22_ao21                             AO21x1_R    253.5    85.2
+enable1           spare_l22_oa21                             OA21x2_R    258.4    85.2
 enable1           hold310721/A                               HB1xp67_R   263.8    74.4
 seen_n            spare_l19_flop                             SDFHx1_R    252.0    12.6
 clear_select      spare_l19_nor2                             NOR2x1_R    252.2    13.4
@@ -99,8 +100,8 @@ id1_new           u_register_port/rdata_hold[1]$_DFFE_PP_/D  SDFHx1_R    237.5  
 Trials
 ------
 
-Each trial ran the ECO on run 23 and a partial sign-off of its layout (frozen, structure, equivalence with
-the patched RTL's synthesis, slack, electrical).
+Trials 1 to 6 ran the ECO on run 23 and trials 7 and 8 on run 24, each with a partial sign-off of its
+layout (frozen, structure or routing, equivalence with the patched RTL's synthesis, slack, electrical).
 
 =====  ======  =======  ==========================================================================================
 trial  spares  touched  result
@@ -130,7 +131,13 @@ trial  spares  touched  result
                         path from ``address_hold`` ends under the register port's 740.7 ps maximum delay about
                         80 ps short of it, and the gates had moved to a cluster 22 um from the D pins.
 6      59      99       Trial 4's gates at the read data again, with the OR's constant 1 from an inverter whose
-                        input stays tied low: the change of release 1.4.1 (below).
+                        input stays tied low. Released on run 23 (commit 9b8a9b2).
+7      59      99       Trial 6 on run 24. The router left three M2 end-of-line violations between the AO21 of
+                        cluster l22 (bank 1's enable) and the cluster's tie-low net, with either signal on its
+                        A2 pin, and sign-off's routing check failed on them. The route session now stops on any
+                        violation that the router leaves.
+8      59      99       Bank 1's enable on the OA21 of cluster l22, both A inputs on the old enable (an AND2):
+                        no violation. The change of release 1.4.1 (below).
 =====  ======  =======  ==========================================================================================
 
 Trials 2 and 3 show that no place on the die serves both the set, which comes late from the west, and the
@@ -146,9 +153,9 @@ Release 1.4.1
 The change of release 1.4.1 uses 59 spares (table above) and touches 99 nets: 54 new nets, the tie-low
 nets of the 28 clusters whose spares it takes, the scan nets of the five spare flops it uses (their QN now
 also drives the change), the port net of ``quad_data[292]``, and 11 nets of the base that gain a load or
-lose a pin. The figures below are from the partial sign-off run on the work build of the release commit's
-change (frozen, slack, electrical), and the whole run of ``make signoff`` on the release commit is in
-runs/signoff_release.rst.
+lose a pin. The figures below are from the partial sign-off run on the work build of run 24 with the
+release's change (trial 8: frozen, slack, electrical, routing, equivalence), and the whole run of
+``make signoff`` on the release commit is in runs/signoff_release.rst.
 
 The frozen check against release 1.4's DEF::
 
@@ -162,47 +169,51 @@ and V8, the grid's layers. The touched nets change M1 to M7 and V1 to V6. Their 
 =====  ============  ============  ===========
 layer  base (um)     1.4.1 (um)    added (um)
 =====  ============  ============  ===========
-M2     118.2         213.1         94.9
-M3     93.2          248.7         155.5
-M4     78.9          598.4         519.5
-M5     37.2          352.1         314.9
-M6     60.9          427.4         366.5
-M7     0             25.7          25.7
-total  388.4         1,865.4       1,477.0
+M2     121.5         201.8         80.3
+M3     95.4          287.2         191.8
+M4     72.9          562.0         489.1
+M5     34.0          284.1         250.1
+M6     64.5          469.9         405.4
+M7     0.3           48.6          48.3
+total  388.6         1,853.6       1,465.0
 =====  ============  ============  ===========
 
-Vias on the touched nets grew from 976 to 1,646 (VIA12 +57, VIA23 +184, VIA34 +143, VIA45 +181, VIA56 +81,
-VIA67 +24).
+Vias on the touched nets grew from 961 to 1,553 (VIA12 +54, VIA23 +157, VIA34 +149, VIA45 +141, VIA56 +63,
+VIA67 +28).
 
-Worst slack of the new paths, setup at SS and hold at FF, in functional mode:
+Worst slack of the new paths, setup at SS and hold at FF, in functional mode, from our aged timing check
+with the ends named (``CHECK_ENDPOINTS``) on release 1.4.1's layout:
 
-==============================================  =========  ========
-endpoint                                        setup SS   hold FF
-==============================================  =========  ========
-``spare_w5_flop0/D`` (port register of bit 292)  +111.8 ps  +22.2 ps
-``spare_l57_flop/D`` (history invalid, bank 0)   +23.8 ps   +36.6 ps
-``spare_l56_flop/D`` (history invalid, bank 1)   +25.4 ps   +47.9 ps
-``spare_l58_flop/D`` (registered set)            +34.2 ps   +96.2 ps
-``spare_l19_flop/D`` (STATUS[2])                 +168.5 ps  +59.2 ps
-``tile_config_east[0]/D``                        +44.4 ps   +21.6 ps
-``tile_config_east[72]/D``                       +28.6 ps   +20.5 ps
-``u_register_port/rdata_hold[0]/D``              +30.3 ps   +20.9 ps
-``u_register_port/rdata_hold[1]/D``              +7.1 ps    +22.0 ps
-``u_register_port/rdata_hold[2]/D``              +12.4 ps   +20.9 ps
-==============================================  =========  ========
+================================================  =========  ========
+endpoint                                          setup SS   hold FF
+================================================  =========  ========
+``spare_w5_flop0/D`` (port register of bit 292)   +109.7 ps  +23.1 ps
+``spare_l57_flop/D`` (history invalid, bank 0)    +21.8 ps   +37.5 ps
+``spare_l56_flop/D`` (history invalid, bank 1)    +24.8 ps   +47.3 ps
+``spare_l58_flop/D`` (registered set)             +35.8 ps   +93.4 ps
+``spare_l19_flop/D`` (STATUS[2])                  +229.4 ps  +59.4 ps
+``tile_config_east[0]/D``                         +44.5 ps   +57.0 ps
+``tile_config_east[72]/D``                        +60.1 ps   +43.0 ps
+``u_register_port/rdata_hold[0]/D``               +29.9 ps   +81.2 ps
+``u_register_port/rdata_hold[1]/D``               +11.5 ps   +67.4 ps
+``u_register_port/rdata_hold[2]/D``               +16.2 ps   +42.6 ps
+================================================  =========  ========
 
-The block's worst slacks are those of release 1.4: setup +0.9 ps at SS and hold +6.8 ps at FF. The port
-register of bit 292 is a port register like the others, and port register skew stays within its limit
-(the clocks check). The spare flop's clock is on the west port band's leaf, 22 ps after the mean
-register arrival at FF.
+The block's worst slacks on release 1.4.1 are setup +8.2 ps at SS (``fill_data[373]`` into
+``u_fill/beat_data[373]``) and hold +6.8 ps at FF (``u_writeback/depth_wdata[18]`` into its macro), against
++7.1 and +6.8 ps on release 1.4. The port register of bit 292 is a port register like the others, and
+port register skew stays within its limit (the clocks check). The spare flop's clock is on the west port
+band's leaf, which the ECO does not change; on run 23, whose tree run 24 keeps, it was 22 ps after the
+mean register arrival at FF.
 
-What stays open. The timing views of release 1.4.1 (``make eco-views``) read back their pins, netlists,
-constraints and timing models, but our own equivalence check of the netlist view against the patched RTL
-gave no answer within its 1,200 s: 275 registers found no partner, the spare flops among them under names
-that the RTL lacks. On trial 4's views it gave none either with the resets named and the registers that no
-reset sets chosen after the reset. That check fails, and stays open; the
-sign-off command's equiv and rtl checks prove the routed netlist of release 1.4.1 against the patched RTL
-and its synthesis. The enables of the five clock gates that take the SLVT cell in the routed ECO read
-+15.5 ps (``u_reproject/u_counter_gate``), +18.0 ps and +19.4 ps (configuration banks 0 and 1) at SS on
-release 1.4. Moving ``quad_valid`` off those enables would take a register stage in the RTL and a new
+Our own equivalence check of release 1.4.1's netlist view (``make eco-views``) first gave no answer
+within its 1,200 s on run 23: 275 registers found no partner, because the five spare flops that hold the
+new registers carry names that the patched RTL's synthesis lacks, and without them the check found no
+relation between the registers at all. The copy of the netlist that the check reads now gives each of
+those five flops its register's name (``ECO_REGISTERS`` in the Makefile, tools/README.rst), and the check
+ends equivalent (runs/views.rst).
+
+What stays open. The enables of the five clock gates that take the SLVT cell in the routed ECO read
++16.9 ps (``u_reproject/u_counter_gate``), +21.7 ps and +18.8 ps (configuration banks 0 and 1) at SS on
+run 24, in our aged timing check (run 23: +15.5, +18.0 and +19.4 ps). Moving ``quad_valid`` off those enables would take a register stage in the RTL and a new
 base, so no metal-only change can buy them margin.

@@ -2,7 +2,8 @@ Spare cells (release 1.4)
 =========================
 
 Release 1.4 carries spare cells so that a functional fix found after the base layers are made can go in by
-the metal and via layers alone. The figures below are from run 23, the layout of release 1.4, read with
+the metal and via layers alone. The figures below are from run 24, the layout of release 1.4, whose
+placement, spares and clock tree are those of run 23 (the first layout with spares), read with
 ``make spare-report`` (``scripts/spare_dump.tcl`` and ``scripts/spare_report.py``), which also draws
 ``spare_cells.png``.
 
@@ -12,7 +13,7 @@ Placement rule
 ``flow/spare_cells.tcl`` places the spares right after the first global placement, before scan stitching.
 The core is cut into bins of 24 um, and each bin that holds at least 30 logic cells gets a cluster at the
 centre of those cells. Then, while any logic cell lies more than 24 um (Manhattan) from every cluster, the
-farthest such cell gets a cluster of its own. On run 23 that gave 137 logic clusters, 104 from the bins and
+farthest such cell gets a cluster of its own. On runs 23 and 24 that gave 137 logic clusters, 104 from the bins and
 33 for reach. Detailed placement legalizes each cluster's row in its neighbourhood.
 
 Each logic cluster holds what a small fix needs:
@@ -63,7 +64,7 @@ TIELOx1                   160         7.0
 total                   1,965       207.0
 ======================  =====  ==========
 
-The 1,965 spares are 1.51% of the 129,876 other placed cells (taps and fill aside) and take 0.97% of their
+The 1,965 spares are 1.51% of the 129,878 other placed cells (taps and fill aside) and take 0.96% of their
 area. Repair resized three spare flops before the tree was built, two to LVT and one to SLVT.
 
 =============================  ========  =====  ====  ====  ===  ====  ====  ====  =====  =====
@@ -89,20 +90,20 @@ serves it.
 Distance
 --------
 
-Farthest logic cell of each unit from the nearest spare of each kind, in um (Manhattan), on run 23:
+Farthest logic cell of each unit from the nearest spare of each kind, in um (Manhattan), on run 24:
 
-=============================  ====  =====  ====  ===  ====  ====  ====  =====  =====  =====  =====
-unit                           flop  NAND2  NOR2  INV  AO21  OA21  XOR2  BUFx2  BUFx4  TIEHI  TIELO
-=============================  ====  =====  ====  ===  ====  ====  ====  =====  =====  =====  =====
-fill strip                     26.9   22.4  22.8 23.0  23.4  23.4  23.8   22.8   23.9   23.2   25.6
-channel A                      26.1   23.5  24.1 23.7  24.1  24.5  25.1   24.6   24.7   23.9   24.7
-channel B                      24.8   22.7  21.4 20.5  21.4  20.8  21.1   20.6   21.6   22.1   22.5
-crossbar and filter field      25.8   23.1  22.8 22.8  23.2  22.8  23.2   22.4   23.0   24.6   24.5
-tests and rate select          22.4   21.0  21.3 20.7  20.8  21.2  20.4   22.3   21.3   21.7   20.8
-writeback strip                30.9   29.9  30.3 29.5  30.1  30.6  31.5   27.6   30.8   25.7   26.6
-register port and front end    26.6   27.6  29.0 27.6  28.3  29.3  27.2   28.8   27.9   25.5   27.7
-repair and clock cells         40.0   38.4  39.0 38.5  38.3  37.9  39.1   38.7   38.6   40.1   40.9
-=============================  ====  =====  ====  ===  ====  ====  ====  =====  =====  =====  =====
+=============================  ====  =====  ====  ====  ====  ====  ====  =====  =====  =====  =====
+unit                           flop  NAND2  NOR2   INV  AO21  OA21  XOR2  BUFx2  BUFx4  TIEHI  TIELO
+=============================  ====  =====  ====  ====  ====  ====  ====  =====  =====  =====  =====
+fill strip                     26.9   22.4  22.8  23.0  23.4  23.4  23.8   22.8   23.9   23.2   25.6
+channel A                      26.1   23.5  24.1  23.7  24.1  24.5  25.1   24.8   24.7   23.9   24.9
+channel B                      24.8   22.7  21.4  20.5  21.4  20.8  21.1   20.6   21.6   22.1   22.5
+crossbar and filter field      25.8   23.1  22.8  22.8  23.2  22.7  23.2   22.5   23.0   24.5   24.5
+tests and rate select          22.4   21.0  21.3  20.7  20.8  21.2  20.4   22.3   21.3   21.7   20.8
+writeback strip                30.9   29.9  30.2  29.5  30.1  30.6  31.4   27.6   30.8   25.7   26.5
+register port and front end    26.6   27.6  29.0  27.6  28.3  29.3  27.2   28.8   27.9   25.5   27.7
+repair and clock cells         40.0   38.4  39.0  38.5  38.3  37.9  39.1   38.7   38.6   40.1   40.9
+=============================  ====  =====  ====  ====  ====  ====  ====  =====  =====  =====  =====
 
 The rule holds every cell of the first placement within 24 um of a cluster. On the final layout the unit
 cells lie up to 31.5 um away (the writeback strip, whose cells spread after the rule was applied), and the
@@ -111,12 +112,22 @@ buffers that repair and the clock tree added later up to 40.9 um.
 Clock arrival
 -------------
 
-The spare flops join the ungated leaves of the tree. ``scripts/clock_arrival.tcl`` read every scan flop's
-clock arrival at SS on run 23, with the grade's derates and the extraction of our aged-timing check:
-28,516 flops, mean 370.2 ps, standard deviation 15.9 ps, from 81.9 to 395.8 ps. The 181 spare flops have a
-mean of 364.3 ps (352.2 to 389.4 ps, standard deviation 7.6 ps), close to the mean of all. Sign-off's
-clocks check, which counts port registers alone against their own mean, read a mean of 332.6 ps at SS
-(run 22: 326.7 ps) and port register skew of 20.1 ps of the 37.0 ps allowed (run 22: 30.7 ps).
+The spare flops join the ungated leaves of the tree, which run 24 keeps from run 23. Sign-off's clocks
+check, which counts port registers alone against their own mean, reads port register skew of 19.9 ps at SS (mean arrival 331.8 ps)
+on run 24, against the 37.0 ps allowed (run 22: 30.7 ps, mean 326.7 ps). ``scripts/clock_arrival.tcl``
+reads every scan flop's clock arrival at SS with the functional constraints. On run 24 it gives 28,516
+flops with a mean of 235.2 ps and a standard deviation of 14.3 ps (49.9 to 264.0 ps), and the 181 spare
+flops a mean of 230.9 ps (203.2 to 252.7 ps, standard deviation 10.4 ps), close to the mean of all. The
+same script on run 23's DEF now gives the same figures. The 370.2 ps that this record gave for run 23 came
+from a session whose setup was not kept, and it does not agree with the script as committed, so it is
+withdrawn. The script's arrivals at SS are about a quarter below sign-off's: it reads 223.6 ps at the
+clock pin of ``u_reproject/column_tiles_seen[2]`` on run 24, where sign-off's report of a run with the same
+tree gave 296.3 ps. Only its spread and the spares' place in it are used here.
+
+The ``scan_en`` tree is kept from repair, so the routed ECO cannot mend a slew there. Sign-off's
+electrical check on run 24 gives its worst pin, ``scan_en_tree_4_0_repeat5/A``, as the block's worst at
+TT (78.3 ps) and FF (75.7 ps), under the 100 ps limit. At SS it lists only the block's worst pin (91.5 ps,
+the output of a window gate), so the tree's own worst pin at SS was not read.
 
 Power
 -----

@@ -1,9 +1,10 @@
-Hand-off views of runs 13 to 15, 18 and 20 to 23
+Hand-off views of runs 13 to 15, 18 and 20 to 24
 ================================================
 
 The views are written by ``make views`` from the final database of a build and read back by
 ``make views-check``. They sit in ``build/views`` with a ``views.sha256`` of every file. This record
-gives the views of run 23 (releases 1.4 and 1.4.1) first, then those of runs 22, 21, 20, 18, 15, 14 and 13.
+gives the views of run 24 (releases 1.4 and 1.4.1) first, then those of runs 23, 22, 21, 20, 18, 15, 14
+and 13.
 
 Run 18 is the layout of release 1.2, run 15 with the routed ECO timed on sign-off's extraction
 (runs/hold_margin.rst). It holds 134,582 cells. Run 15 is the layout of release 1.1, run 14 with the
@@ -13,6 +14,50 @@ same RTL as run 13, with 134,236 cells and M8 supply straps 1.2 um wide at a 4.8
 Run 13 is the layout that run 13's scripts build (133,112 cells, RTL ``5f6278b90adc``). Run 13's own
 views had been written by the flow's abstract step, which overwrote the flow's final SDC, and were never
 read back.
+
+Run 24 read-back (releases 1.4 and 1.4.1)
+-----------------------------------------
+
+Run 24 is the layout of release 1.4 in place of run 23. It keeps run 23's placement, spare cells and clock
+tree, builds the power grid's stacks from M5 to M8 with two rows of cuts before global routing
+(runs/congestion.rst), and its timing ECO gives late paths smaller hold buffers and puts relay buffers
+behind a clock gate. It holds 131,905 cells. ``make views`` and ``make views-check`` ran on the work build
+whose final DEF ``signoff/base.sha256`` names. Every check passed:
+
+==========================  ==================================================================
+check                       result on run 24 (release 1.4)
+==========================  ==================================================================
+LEF pins and outline        1,563 signal pins equal in LEF, DEF and GDS; outline 336.690 x
+                            225.180 um; supply pins on M8 (46 VDD, 47 VSS) and M9 (28 each)
+netlists                    131,925 instances alike in both, and 145,979 taps, fill and decap
+                            cells in the physical netlist only
+constraints                 func read back setup +7.1 ps and hold +12.3 ps at SS, as sign-off
+                            reads run 24, and shift +5,339.6 ps and +23.8 ps
+timing models, SS           60 ports, largest difference 4.59 ps, all pessimistic
+timing models, FF           60 ports, largest difference 4.76 ps, all pessimistic
+netlist view equivalence    EQUIVALENT to the RTL
+==========================  ==================================================================
+
+With the views' own constraints, whose inputs have no driving cell, the block reads setup +21.9 ps and hold
+-1.2 ps at SS, and setup +147.9 ps and hold +1.0 ps at FF (``VIEW slow`` and ``VIEW fast`` lines). The
+worst hold at SS is at the register of a shade input, ``u_writeback/port_data[79]``. Run 23 read setup +8.6 ps and hold
+-1.8 ps at SS, and hold -1.4 ps at FF. The integration notes give the chip this figure.
+
+Release 1.4.1 is run 24 with the metal-only ECO of runs/eco.rst (trial 8), which uses 59 spares, touches
+99 nets and puts bank 1's enable on the OA21 of cluster l22. ``make eco-views`` wrote its views into
+``build/views_eco`` and read them back. The pins, netlists, constraints and timing models passed as on
+release 1.4: the same 1,563 pins and 131,925 instances, func read back setup +8.2 ps and hold +13.5 ps at
+SS, as sign-off reads release 1.4.1, shift +5,337.6 ps and +23.8 ps, and timing models within 4.58 ps at
+SS and 4.75 ps at FF of the block, all pessimistic. With the views' own constraints the block reads setup
++11.4 ps and hold -3.4 ps at SS, and setup +147.8 ps and hold +0.9 ps at FF. The worst hold at SS is
+again ``u_writeback/port_data[79]``, 2.2 ps below release 1.4. The quad group now has 293 timed inputs,
+``quad_data[292]`` among them, whose arcs the integration notes give. Its latest arrival and hold stay
+those of release 1.4 (713.8 and 259.7 ps at SS, 739.7 and 178.9 ps at FF).
+
+The netlist view of release 1.4.1 is EQUIVALENT to the patched RTL (exit 0). In its copy of the netlist
+the check gives the five spare flops that hold the new registers the names of those registers
+(tools/README.rst), and the registers stay free, so a wrong name would leave the check undecided. The
+log gives no run time for the check.
 
 Run 23 read-back (releases 1.4 and 1.4.1)
 -----------------------------------------
@@ -48,7 +93,8 @@ inputs, ``quad_data[292]`` among them, whose arcs the integration notes give. Th
 netlist view with the patched RTL, by our own check, gave no answer within 1,200 s (275 registers with
 no partner, the spare flops among them, which carry names that the RTL lacks). On trial 4's views it gave none
 either with the resets named and the registers that no reset sets chosen after it, so that check fails and
-stays open. The sign-off command's equiv and rtl checks prove the same netlist.
+stays open. Run 24's check, with the spare flops renamed to their registers, decides it (above). The
+sign-off command's equiv and rtl checks prove the same netlist.
 
 Run 22 read-back
 ----------------
