@@ -4,67 +4,79 @@ TRU releases
 Releases 1.4 and 1.4.1
 ----------------------
 
-Releases 1.4 and 1.4.1 of TRU are both commit 9b8a9b2. ``make signoff`` builds and
+Releases 1.4 and 1.4.1 of TRU are both commit 77b5a76. ``make signoff`` builds and
 signs off release 1.4 from the committed RTL and scripts, checks that its final DEF is
 that of ``signoff/base.sha256``, then applies ``eco/`` to a copy and signs off release
 1.4.1 on release 1.4's database.
 
-Release 1.4 is run 23: release 1.3.2's RTL, constraints and netlist with 1,965 spare
+Release 1.4 is run 24: release 1.3.2's RTL, constraints and netlist with 1,965 spare
 cells in 160 clusters placed from the first placement (runs/spare_cells.rst). Its
 function, latency and throughput are those of release 1.3.2. The spare flops sit on
 ungated leaves and in the scan chains, and the gates, ties and tie nets are kept from
 every repair. The routed ECO's clock slew repair was mended for the new placement: no
 stronger buffer behind a clock gate, and one slew buffer for each group of far loads.
 
+Run 24 keeps the placement, spares and clock tree of run 23, the first layout with
+spares (commit 9b8a9b2), whose global route ended 17 tracks over at the first route and
+17 after the repairs, above release 1.2's 13 and 12. Most of those edges stood beside an
+M5 strap column, where each stack from M5 to M8 landed 0.6 um of M6. Run 24 builds the
+grid's stacks with two rows of cuts in place of eight before global routing, and reads 11
+and 10 (runs/congestion.rst). Its timing ECO now also gives hold buffers on late paths a
+smaller cell where hold keeps its margin, which took setup at SS from +0.4 to +8.0 ps in
+the flow's session, runs until hold reaches the repair's 7 ps, and puts a relay buffer
+on a branch behind a clock gate whose slew is over the 50 ps limit (filter lane 0, 51.3 ps
+before). Bank 1's enable in the change moved from an AO21 to an OA21 of the same cluster,
+where the router had left three end-of-line violations (runs/eco.rst, trials 7 and 8).
+
 Release 1.4.1 adds the history invalid bit on ``quad_data[292]``, ``STATUS[2]``
 (``history_invalid_seen``) and ID revision 0x02 (doc/interface.rst) in the metal and
 via layers only. ``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/history_invalid.tcl``
 hold the change, and ``signoff/tru_eco.toml`` signs it off against the patched RTL and
-bench with a frozen table on release 1.4's DEF (runs/eco.rst). It uses 57 spares and
-reroutes 97 nets, and adds, removes, moves and resizes no cell.
+bench with a frozen table on release 1.4's DEF (runs/eco.rst). It uses 59 spares and
+reroutes the 99 nets it touches, and adds, removes, moves and resizes no cell.
 
 Sign-off of 1.4 and 1.4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command ran whole with ``--record`` on the work build of run 23 and on its ECO layout of
-trial 4 (runs/eco.rst), and wrote ``runs/signoff.csv``, which commit 9b8a9b2 holds as the command wrote
-it. Release 1.4's run ended::
+The sign-off command ran whole with ``--record`` on the work build of run 24, before the timing ECO's
+relay buffers behind the filter gate, and on its ECO layout of trial 7 (runs/eco.rst), and wrote
+``runs/signoff.csv``. Release 1.4's run ended::
 
     SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The record of the ECO was made on trial 4, whose only failures were the goal ``cells_added`` (a TIEHI that
-the frozen check counts as added) and hold at FF of +4.6 ps against the +6 ps bar; trial 6, the change of
-the release, mends both (runs/eco.rst), and its figures lie within the record's tolerance.
+The ECO's run failed only the routing check, on the router's three end-of-line markers, which trial 8,
+the release's change, removes. Partial runs on the final layouts passed slack, electrical and routing
+(release 1.4) and frozen, slack, electrical, routing and equiv (release 1.4.1).
 
-``make signoff`` then ran once from a clean clone of commit 9b8a9b2 with an empty build folder. It built
-run 23 from synthesis to GDS, signed it off and ran our own checks, checked the final DEF against
-``signoff/base.sha256``, synthesized the patched RTL, ran the ECO on run 23's database, signed that off
-and ran our own checks on it. Release 1.4 ended **SIGNOFF PASS tru: 29 passed** (record included), with its final DEF equal to
-``signoff/base.sha256``, and release 1.4.1 ended **SIGNOFF PASS tru_eco: 31 passed**. The ECO's final DEF is byte for byte the work
-build's. Our own checks passed on both releases (the table below), and the run ended without an error after
-161 minutes.
+``make signoff`` then ran once from a clean clone of commit 77b5a76 with an empty build folder. It built
+run 24 from synthesis to GDS, signed it off and ran our own checks, checked the final DEF against
+``signoff/base.sha256``, synthesized the patched RTL, ran the ECO on run 24's database, signed that off
+and ran our own checks on it. Release 1.4 ended **SIGNOFF PASS tru: 29 passed** (record included), with its
+final DEF equal to ``signoff/base.sha256``, and release 1.4.1 ended **SIGNOFF PASS tru_eco: 31 passed**. Our own
+checks passed on both releases (the table below), and the run ended without an error after 156
+minutes.
 
 Our own checks on 1.4 and 1.4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ====================================  ============================================  ============================================
-check                                 release 1.4 (run 23)                          release 1.4.1
+check                                 release 1.4 (run 24)                          release 1.4.1
 ====================================  ============================================  ============================================
-clock tree slew and layers            PASS, worst tree pin 48.2 ps at SS, 1,064     PASS, worst tree pin 48.2 ps at SS, 1,064
+clock tree slew and layers            PASS, worst tree pin 47.4 ps at SS, 1,067     PASS, worst tree pin 47.4 ps at SS, 1,067
                                       upper nets all on M6 and M7                   upper nets all on M6 and M7
-aged timing                           PASS, setup +0.1 ps at SS, hold +6.3 ps at    PASS, setup +0.9 ps at SS, hold +6.8 ps at
-                                      FF, flop to flop +16.0 ps at SS               FF, flop to flop +7.1 ps at SS
-Vt mix                                PASS, SLVT 12.8% of 131,841 cells             PASS, SLVT 12.8% of 131,841 cells
+aged timing                           PASS, flop to flop +33.4 ps at SS             PASS, flop to flop +11.5 ps at SS
+Vt mix                                PASS, SLVT 17.2% of 131,905 cells             PASS, SLVT 17.2% of 131,905 cells
 scan shift                            PASS, 60 chains, longest 483 flops            PASS, 60 chains, longest 483 flops
 reset simulation                      PASS on the RTL and the netlist               PASS on the patched RTL and the netlist
 ====================================  ============================================  ============================================
 
-
-Open on these releases: the global-route overflow of run 23 (17 and 17 tracks) is above
-release 1.2's 13 and 12, a regression that one attempt did not fix (runs/congestion.rst);
-setup at SS on release 1.4 is +0.1 ps; the logic cells (131,841) stay above 115,000; and
-the timing views' own constraints read input hold of -1.8 ps at SS, which the
-integration notes give the chip.
+Open on these releases: the global-route overflow (11 and 10 tracks) is not zero, as the
+limit asks, though below release 1.2's. Power (129.5 mW) rose 0.59 mW above run 23 from the
+repair's sizing on the new routes, more than the spares account for. The logic cells (131,905)
+stay above 115,000. The timing views' own constraints read input hold of -1.2 ps at SS on
+release 1.4 and -3.4 ps on release 1.4.1, which the integration notes give the chip. Run 23
+(commit 9b8a9b2) was the first candidate for release 1.4 and is replaced by run 24 for its
+overflow.
 
 Release 1.3.2
 -------------

@@ -1,5 +1,72 @@
-Whole sign-off of runs 23, 22, 21, 20, 18, 15 and 14
-===================================================
+Whole sign-off of runs 24, 23, 22, 21, 20, 18, 15 and 14
+========================================================
+
+Run 24 (releases 1.4 and 1.4.1)
+-------------------------------
+
+Run 24 is run 23's placement, spares and tree with the power grid's stacks built again with two rows of
+cuts before global routing (congestion.rst), and release 1.4.1 is run 24 with the metal-only ECO of
+eco.rst (trial 8). A work build of the scripts went through the whole sign-off of ``signoff/tru.toml`` at
+``-j 6`` with ``--record`` before the timing ECO's relay buffers behind the filter gate were added, and
+ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its ECO layout before the OA21 change (trial 7) went through the whole sign-off of
+``signoff/tru_eco.toml`` with ``--record`` and failed only the routing check, on the router's three
+end-of-line markers::
+
+    SIGNOFF FAIL tru_eco (not signed off): 29 passed; failed: routing; not applicable: antenna, rebuilt, levels, record
+
+Those runs wrote ``runs/signoff.csv``. The final layouts went through partial runs: release 1.4 passed
+slack, electrical and routing (setup +7.1 ps at SS, hold +6.8 ps at FF), and release 1.4.1 passed frozen,
+slack, electrical, routing and equiv (setup +8.2 ps, hold +6.8 ps, no cell added, removed, moved or
+resized, 99 nets rerouted).
+
+``make signoff`` then ran from a clean clone of commit 77b5a76, the release commit, with an empty build
+folder, and CI's own run went beside its first 27 minutes. It built run 24 again, whose final DEF equals
+``signoff/base.sha256``, and release 1.4's whole sign-off at ``-j 6`` ended ``SIGNOFF PASS tru: 29 passed``
+(five checks not applicable), with the record check against the committed ``runs/signoff.csv`` included, and our own five checks passed. It then
+synthesized the patched RTL, ran the ECO on run 24's database and ran release 1.4.1's whole sign-off::
+
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  frozen       10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tru_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Our own five checks then passed on release 1.4.1 as well, and ``make signoff`` ended without an error
+after 156 minutes.
 
 Run 23 (releases 1.4 and 1.4.1)
 -------------------------------
