@@ -3,7 +3,6 @@
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_PARAMETERS ?= LANES=4
 SIGNOFF_CONFIG = signoff/tru.toml
-ECO_SIGNOFF_CONFIG = signoff/tru_eco.toml
 
 include tools/tools.mk
 include flow/flow.mk
@@ -26,33 +25,18 @@ early: place
 # placed design, and the floorplan check
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_eco
 	$(MAKE) flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def -j 4 --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan
 
-# Six jobs keep one whole run within the machine's memory; the two runs go one after the other.
+# Six jobs keep a whole run within the machine's memory.
 SIGNOFF_JOBS ?= 6
 
-# Whole sign-off from a clean build, then our own checks, first of release 1.4 and then of release 1.4.1, the
-# metal-only ECO on its database. The checks run even when sign-off fails, and either failure fails the
-# target. The base's final DEF must be release 1.4's (signoff/base.sha256).
+# Whole sign-off from a clean build, then our own checks. The checks run even when sign-off fails, and either
+# failure fails the target.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tru; status=$$?; \
 	    $(MAKE) -k checks || exit 1; test $$status -eq 0 || exit $$status
-	$(MAKE) base-check
-	$(MAKE) eco-synth eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tru_eco; status=$$?; \
-	    $(MAKE) -k checks $(ECO_CHECK_VARIABLES) || exit 1; exit $$status
-
-# The hash of release 1.4's final DEF, a generated file committed with this target
-.PHONY: base-hash base-check
-base-hash:
-	cd $(BUILD)/.. && sha256sum $(notdir $(BUILD))/flow/results/asap7/tru/base/6_final.def > $(CURDIR)/signoff/base.sha256
-
-base-check:
-	sha256sum -c signoff/base.sha256
 
 # CI: synthesis through detailed routing and the timing ECO at full size, the routed checks, then
 # equivalence of the repaired netlist with the RTL
@@ -125,6 +109,13 @@ scan-shift:
 reset-check:
 	test -f $(FINAL_NETLIST)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(RESET_SIM) $(CHECKS)/reset $(FINAL_NETLIST) $(CHECK_RTL)
+
+# Spare-cell tables and the picture of the spares over the units (runs/spare_cells.png, a generated file
+# committed with its generator) for runs/spare_cells.rst
+.PHONY: spare-report
+spare-report:
+	SPARE_DB=$(FINAL_DB) SPARE_CELLS=$(BUILD)/spare_cells.csv $(LAYOUT_SCRIPT) scripts/spare_dump.tcl > $(BUILD)/spare_dump.log 2>&1
+	python3 scripts/spare_report.py $(BUILD)/spare_cells.csv --picture runs/spare_cells.png
 
 # The README's floorplan picture (units' cells in colour, macro outlines, upper clock nets), a generated file
 # committed with its generator
@@ -223,84 +214,3 @@ views-timing:
 
 views-equivalence:
 	$(MAKE) equivalence EQ_NETLIST=$(VIEWS)/tru.v EQ_WORK=$(realpath $(BUILD))/equivalence_views
-
-# Release 1.4.1 changes the function in the metal layers only. Its RTL, model and bench are the base's with
-# the patches in eco/ applied to a copy, so that rtl/, model/ and tb/ stay those of the base.
-ECO_BUILD = $(BUILD)/eco
-ECO_SOURCE = $(ECO_BUILD)/source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-source
-eco-source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	tar cf - design.json $(RTL_FILES) model tb | tar xf - -C $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-
-# Synthesis of the patched RTL, which the ECO's equivalence check compares the layout with
-ECO_SYNTH_DIR = $(ECO_BUILD)/synth
-
-.PHONY: eco-synth
-eco-synth: eco-source
-	$(MAKE) synth SYNTH_SOURCE=$(ECO_SOURCE) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAMP=eco_synth
-
-# The metal-only ECO on the base's final database. Its sessions are: the change on spare cells
-# (flow/metal_eco.tcl), a route of the touched nets alone (flow/metal_eco_route.tcl), their wiring spliced
-# into the first session's DEF, and that DEF as the finishing step's database of the flow variant eco.
-ECO_CHANGE = eco/history_invalid.tcl
-# The RTL register that each flop of the change holds, by the change's name for the flop's output
-ECO_REGISTERS = invalid_in_n=u_reproject/history_invalid_in bank0_n=u_reproject/history_invalid_bank[0] \
-    bank1_n=u_reproject/history_invalid_bank[1] taken_n=u_reproject/history_invalid_taken \
-    seen_n=u_config/history_invalid_flag
-ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/tru/eco
-ECO_LOGS = $(LAYOUT_WORK)/logs/asap7/tru/eco
-ECO_ENV = ECO_BASE_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_CHANGE=$(ECO_CHANGE) ECO_TOUCHED=$(ECO_RESULTS)/touched_nets.txt \
-    ECO_PATCHED_DB=$(ECO_RESULTS)/6_0_patched.odb ECO_PATCHED_DEF=$(ECO_RESULTS)/6_0_patched.def \
-    ECO_ROUTED_DEF=$(ECO_RESULTS)/6_0_routed.def ECO_SPLICED_DEF=$(ECO_RESULTS)/6_0_spliced.def \
-    ECO_FILL_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_LEFS="$(VIEW_LEFS)" ECO_THREADS=$(THREADS)
-
-.PHONY: eco-layout
-eco-layout:
-	test -f $(LAYOUT_RESULTS)/6_final.odb
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) $(LAYOUT_SCRIPT) flow/metal_eco.tcl > $(ECO_LOGS)/6_0_edit.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_edit.log; exit 1; }
-	grep '^ECO' $(ECO_LOGS)/6_0_edit.log
-	$(ECO_ENV) $(LAYOUT_SCRIPT) flow/metal_eco_route.tcl > $(ECO_LOGS)/6_0_route.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_route.log; exit 1; }
-	grep '^ECO' $(ECO_LOGS)/6_0_route.log
-	python3 scripts/def_splice.py $(ECO_RESULTS)/6_0_patched.def $(ECO_RESULTS)/6_0_routed.def \
-	    $(ECO_RESULTS)/touched_nets.txt $(ECO_RESULTS)/6_0_spliced.def
-	$(ECO_ENV) $(LAYOUT_SCRIPT) flow/metal_eco_finish.tcl > $(ECO_LOGS)/6_0_finish.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_finish.log; exit 1; }
-	grep '^ECO' $(ECO_LOGS)/6_0_finish.log
-	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(LAYOUT) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-
-# Our own checks on the ECO's layout and the patched RTL
-ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks_eco FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
-    CHECK_RTL="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))"
-
-# Spare-cell tables and the picture of the spares over the units (runs/spare_cells.png, a generated file
-# committed with its generator) for runs/spare_cells.rst
-.PHONY: spare-report
-spare-report:
-	SPARE_DB=$(FINAL_DB) SPARE_CELLS=$(BUILD)/spare_cells.csv $(LAYOUT_SCRIPT) scripts/spare_dump.tcl > $(BUILD)/spare_dump.log 2>&1
-	python3 scripts/spare_report.py $(BUILD)/spare_cells.csv --picture runs/spare_cells.png
-
-# Hand-off views of release 1.4.1 and their read-back, in a folder of their own
-.PHONY: eco-views
-eco-views:
-	$(MAKE) views views-check LAYOUT_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_eco SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    EQ_ECO_CHANGE=$(ECO_CHANGE) EQ_ECO_REGISTERS="$(ECO_REGISTERS)"
-
-# Release 1.4.1's picture: the ECO's touched nets over the units (doc/layout_eco.png, a generated file
-# committed with its generator)
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=doc/layout_eco.png \
-	    LAYOUT_NETS=$(ECO_RESULTS)/touched_nets.txt openroad -gui -no_splash -exit scripts/layout_picture.tcl \
-	    > $(BUILD)/eco_picture.log 2>&1 || (tail -20 $(BUILD)/eco_picture.log; exit 1)
-	grep '^Picture:' $(BUILD)/eco_picture.log
-
-# Release 1.4.1's bench at two lanes, on the patched copy
-.PHONY: eco-lanes2
-eco-lanes2: eco-source
-	$(MAKE) lanes2 LANES2_SOURCE=$(ECO_SOURCE) LANES2_DIR=$(ECO_BUILD)/lanes2 LANES2_TEST="$(LANES2_TEST)"

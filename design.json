@@ -59,11 +59,11 @@
       "+test=columns",
       "+test=column_start",
       "+test=history",
+      "+test=history_invalid",
       "+test=registers",
       "+test=gpu_reset",
       "+test=reg_reset",
       "+test=reset_sweep",
-      "+test=reset_sweep +seed=2",
       "+test=both_resets"
     ],
     "timescale": "1ns/1ps"

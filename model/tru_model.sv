@@ -39,6 +39,7 @@ package tru_model_pkg;
 
   typedef struct packed {
     bit enable;
+    bit history_invalid;
     int depth_tolerance;
     int color_tolerance;
     int max_age;
@@ -194,7 +195,7 @@ package tru_model_pkg;
     result.reason = 0;
     result.color = 0;
     result.age = 0;
-    if (!position.geometry || position.virtual_row || !settings.enable) begin
+    if (!position.geometry || position.virtual_row || !settings.enable || settings.history_invalid) begin
       result.reason = 1;
       return result;
     end
@@ -256,6 +257,7 @@ package tru_model_pkg;
     bit [31:0] max_age;
     bit [31:0] rate_thresholds;
     bit sequence_error;
+    bit history_invalid_seen;
     bit [31:0] tile_count;
     bit [31:0] reshade_count;
 
@@ -289,6 +291,7 @@ package tru_model_pkg;
       max_age = reset_value(REG_MAX_AGE);
       rate_thresholds = reset_value(REG_RATE_THRESHOLDS);
       sequence_error = 0;
+      history_invalid_seen = 0;
       tile_count = 0;
       reshade_count = 0;
       quads_taken = 0;
@@ -314,7 +317,7 @@ package tru_model_pkg;
         REG_MAX_AGE: return 32'h0000_0040;
         REG_RATE_THRESHOLDS: return 32'h3020_1008;
         REG_STATUS: return 32'h0000_0002;
-        REG_ID: return 32'h5452_0001 | (32'(lanes) << 8);
+        REG_ID: return 32'h5452_0002 | (32'(lanes) << 8);
         default: return 32'h0;
       endcase
     endfunction
@@ -336,7 +339,7 @@ package tru_model_pkg;
         REG_COLOR_TOLERANCE: return color_tolerance;
         REG_MAX_AGE: return max_age;
         REG_RATE_THRESHOLDS: return rate_thresholds;
-        REG_STATUS: return {30'b0, idle(), sequence_error};
+        REG_STATUS: return {29'b0, history_invalid_seen, idle(), sequence_error};
         REG_TILE_COUNT: return tile_count;
         REG_RESHADE_COUNT: return reshade_count;
         REG_ID: return reset_value(REG_ID);
@@ -371,6 +374,10 @@ package tru_model_pkg;
         REG_COLOR_TOLERANCE: color_tolerance = value;
         REG_MAX_AGE: max_age = value;
         REG_RATE_THRESHOLDS: rate_thresholds = value;
+        REG_STATUS: begin
+          sequence_error = value[0];
+          history_invalid_seen = value[2];
+        end
         default: ;
       endcase
     endfunction
@@ -378,6 +385,7 @@ package tru_model_pkg;
     function void write_register(int index, bit [31:0] data);
       if (index == REG_STATUS) begin
         if (data[0]) sequence_error = 0;
+        if (data[2]) history_invalid_seen = 0;
       end else if (index <= REG_RATE_THRESHOLDS) begin
         set_register(index, written_value(index, data));
       end
@@ -386,6 +394,7 @@ package tru_model_pkg;
     function tile_config_t live_config();
       tile_config_t settings;
       settings.enable = control[0];
+      settings.history_invalid = 0;
       settings.depth_tolerance = int'(depth_tolerance);
       settings.color_tolerance = int'(color_tolerance);
       settings.max_age = int'(max_age);
@@ -421,9 +430,12 @@ package tru_model_pkg;
       int reshaded;
       problem = "";
 
+      // history invalid counts on a tile's first quad only, and for the whole tile
       if (quad_in_tile == 0) begin
         if (tile_in_column == 0) column_height = int'(column_tiles[7:0]);
         tile_config = live_config();
+        tile_config.history_invalid = quad[292];
+        if (quad[292]) history_invalid_seen = 1;
       end
       first_of_column = tile_in_column == 0;
       last_of_column = tile_in_column == column_height - 1;
@@ -435,7 +447,7 @@ package tru_model_pkg;
       for (int k = 0; k < 4; k++) begin
         bit [255:0] taps;
         taps = '0;
-        if (position[k].geometry && !position[k].virtual_row && tile_config.enable) begin
+        if (position[k].geometry && !position[k].virtual_row && tile_config.enable && !tile_config.history_invalid) begin
           for (int t = 0; t < 4; t++) begin
             longint row;
             int column;

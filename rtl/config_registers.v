@@ -12,6 +12,7 @@ module config_registers #(
     output reg  [31:0] cfg_rdata,
 
     input  wire        sequence_error,
+    input  wire        history_invalid_taken,
     input  wire        tile_done,
     input  wire [2:0]  reshaded_pixels,
     input  wire        idle,
@@ -35,7 +36,7 @@ module config_registers #(
     localparam [7:0] INDEX_RESHADE_COUNT   = 8'd8;
     localparam [7:0] INDEX_ID              = 8'd9;
 
-    localparam [31:0] ID_VALUE = 32'h54520001 + 32'h00000100 * LANES;
+    localparam [31:0] ID_VALUE = 32'h54520002 + 32'h00000100 * LANES;
 
     reg        enable;
     reg [7:0]  column_tiles;
@@ -47,6 +48,7 @@ module config_registers #(
     reg [6:0]  threshold3;
     reg [6:0]  threshold4;
     reg        sequence_error_flag;
+    reg        history_invalid_flag;
     reg        idle_flag;
     reg [31:0] tile_count;
     reg [31:0] reshade_count;
@@ -110,6 +112,17 @@ module config_registers #(
         end
     end
 
+    // history invalid seen, set as sequence error is
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            history_invalid_flag <= 1'b0;
+        end else if (history_invalid_taken) begin
+            history_invalid_flag <= 1'b1;
+        end else if (write_strobe && cfg_index == INDEX_STATUS && cfg_wdata[2]) begin
+            history_invalid_flag <= 1'b0;
+        end
+    end
+
     always @(posedge clk) begin
         idle_flag <= idle;
     end
@@ -154,7 +167,7 @@ module config_registers #(
             INDEX_COLOR_TOLERANCE: cfg_rdata = {21'd0, color_tolerance};
             INDEX_MAX_AGE:         cfg_rdata = {24'd0, max_age};
             INDEX_RATE_THRESHOLDS: cfg_rdata = {1'b0, threshold4, 1'b0, threshold3, 1'b0, threshold2, 1'b0, threshold1};
-            INDEX_STATUS:          cfg_rdata = {30'd0, idle_flag, sequence_error_flag};
+            INDEX_STATUS:          cfg_rdata = {29'd0, history_invalid_flag, idle_flag, sequence_error_flag};
             INDEX_TILE_COUNT:      cfg_rdata = tile_count;
             INDEX_RESHADE_COUNT:   cfg_rdata = reshade_count;
             INDEX_ID:              cfg_rdata = ID_VALUE;

@@ -27,6 +27,7 @@ module reproject #(
     input  wire [27:0]          cfg_rate_thresholds,
     output wire [143:0]         tile_config,
     output reg                  sequence_error,
+    output reg                  history_invalid_taken,
 
     // ring and writeback state
     input  wire [11:0]          rows_written,
@@ -248,6 +249,7 @@ module reproject #(
     // tile configuration, two banks by tile parity
     reg [71:0] config_bank0;
     reg [71:0] config_bank1;
+    reg [1:0]  history_invalid_bank;
     wire [71:0] config_now = {cfg_rate_thresholds, cfg_max_age, cfg_color_tolerance, cfg_depth_tolerance, cfg_enable};
     wire config_bank0_clk;
     wire config_bank1_clk;
@@ -274,7 +276,8 @@ module reproject #(
         config_bank1 <= config_now;
     end
 
-    assign tile_config = {config_bank1, config_bank0};
+    // A tile taken with history invalid sees its bank's enable bit cleared, so every pixel reshades.
+    assign tile_config = {config_bank1[71:1], config_bank1[0] & !history_invalid_bank[1], config_bank0[71:1], config_bank0[0] & !history_invalid_bank[0]};
 
     // stage 1: input register
     reg          input_valid;
@@ -287,6 +290,7 @@ module reproject #(
     reg  [8:0]   input_tile;
     reg          input_first_tile;
     reg          input_last_tile;
+    reg          history_invalid_in;
 
     // 8 + qx of the next quad
     wire [5:0] column_now = {2'd0, quad_index[5:4], quad_index[1:0]} + 6'd8;
@@ -304,6 +308,11 @@ module reproject #(
         input_last_tile <= last_tile;
     end
 
+    // history invalid bit, loaded every cycle and read only with a tile's first quad
+    always @(posedge clk) begin
+        history_invalid_in <= quad_data[292];
+    end
+
     // sequence check
     // The column bits mean something only on a tile's first quad, so they are compared there alone.
     wire input_tile_start = (input_index == 7'd0);
@@ -317,6 +326,23 @@ module reproject #(
         end else begin
             input_valid <= accept;
             sequence_error <= input_valid & (first_quad_error | column_bit_error);
+        end
+    end
+
+    // history invalid, one bit per configuration bank
+    // Each bit is loaded an edge after its bank, while the tile's first quad is in stage 1, and is held
+    // through the tile like the bank.
+    // The set of STATUS[2] is registered here, as sequence_error is, because the flag sits across the die.
+    always @(posedge clk) begin
+        history_invalid_taken <= input_valid & input_tile_start & history_invalid_in;
+    end
+
+    always @(posedge clk) begin
+        if (input_valid & input_tile_start & !input_tile[0]) begin
+            history_invalid_bank[0] <= history_invalid_in;
+        end
+        if (input_valid & input_tile_start & input_tile[0]) begin
+            history_invalid_bank[1] <= history_invalid_in;
         end
     end
 

@@ -153,6 +153,7 @@ module tru #(
     wire [27:0] cfg_rate_thresholds;
     wire        reg_ack_q;
     wire        sequence_error;
+    wire        history_invalid_taken;
     wire        tile_done;
     wire [2:0]  reshaded_pixels;
     wire        pipeline_empty;
@@ -188,6 +189,7 @@ module tru #(
         .cfg_wdata(cfg_wdata),
         .cfg_rdata(cfg_rdata),
         .sequence_error(sequence_error),
+        .history_invalid_taken(history_invalid_taken),
         .tile_done(tile_done),
         .reshaded_pixels(reshaded_pixels),
         .idle(pipeline_empty & drained),
@@ -230,6 +232,7 @@ module tru #(
         .cfg_rate_thresholds(cfg_rate_thresholds),
         .tile_config(tile_config),
         .sequence_error(sequence_error),
+        .history_invalid_taken(history_invalid_taken),
         .rows_written(rows_written),
         .rows_released(rows_released),
         .drain_reads(drain_reads_relay),
@@ -307,9 +310,10 @@ module tru #(
 
     // configuration copy for the lanes
     // The banks sit in the front end, so the east units read a copy of them
-    // that is loaded every cycle. A bank is loaded at its tile's first quad
-    // and first used by that quad many stages later, so the copy is always
-    // in time.
+    // that is loaded every cycle. A bank is loaded at its tile's first quad,
+    // and its enable bit takes the history invalid bit an edge later. The
+    // bank is first used by that quad many stages later, so the copy is
+    // always in time.
     reg  [143:0] tile_config_east;
 
     always @(posedge gpu_clk) begin

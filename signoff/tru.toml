@@ -38,10 +38,10 @@ reason = "scan chains are stitched by placement after the first global placement
 # Reserved and unused input bits reach no logic by the specification's field tables.
 [[allow]]
 what = "unread_input"
-names = ["quad_data[291]", "quad_data[292]", "quad_data[293]", "quad_data[294]", "quad_data[295]", "quad_data[296]",
+names = ["quad_data[291]", "quad_data[293]", "quad_data[294]", "quad_data[295]", "quad_data[296]",
     "quad_data[297]", "quad_data[298]", "quad_data[299]", "quad_data[300]", "quad_data[301]", "quad_data[302]",
     "quad_data[303]", "reg_wdata[31]"]
-reason = "quad_data[291] (first tile of a frame) is not checked and [303:292] are reserved; no register has bit 31"
+reason = "quad_data[291] (first tile of a frame) is not checked and [303:293] are reserved; no register has bit 31"
 
 # register port between reg_clk and gpu_clk
 [[crossing]]
