@@ -233,7 +233,7 @@ index  name              access  reset       fields
 6      STATUS            R/W1C   0x00000002  [0] sequence_error, sticky, write 1 to clear; [1] idle (read only); [2] history_invalid_seen, sticky, write 1 to clear (release 1.4.1)
 7      TILE_COUNT        R       0           tiles whose last result has left, wraps
 8      RESHADE_COUNT     R       0           reshaded pixels, wraps
-9      ID                R       0x54520n02  n = LANES; [7:0] revision, 0x01 in release 1.4 and 0x02 in release 1.4.1
+9      ID                R       0x54520n03  n = LANES; [7:0] revision: 0x01 in release 1.4, 0x02 in release 1.4.1 and 0x03 in release 1.5
 =====  ================  ======  ==========  ===============================================
 
 Unused bits read 0. ``reg_rdata`` is 0 after a write. ``TILE_COUNT``,

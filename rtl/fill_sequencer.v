@@ -357,34 +357,31 @@ module fill_sequencer (
         end
     end
 
-    // written beats per row, by row mod 4
+    // written beats per row, by row mod 8
     // A beat counts as written at the edge that loads it into the macro input registers. Each row keeps a
-    // 16-bit thermometer of its beats, which shifts instead of adding, and even beats only reach rows 0 and 2
-    // mod 4, odd beats rows 1 and 3. rows_written + 1 and the low bits of rows_written + 4 are kept in
-    // registers, so that advance only selects.
+    // 16-bit thermometer of its beats, which shifts instead of adding, and even beats only reach even rows,
+    // odd beats odd rows. rows_written + 1 and the low bits of rows_written + 8 are kept in registers, so that
+    // advance only selects.
     reg  [11:0] rows_written_plus;
     reg  [4:0]  written_limit;
-    reg  [15:0] written_count [0:3];
-    reg  [15:0] written_next [0:3];
-    reg  [3:0]  row_full;
-    reg  [3:0]  beat_written;
+    reg  [15:0] written_count [0:7];
+    reg  [15:0] written_next [0:7];
+    reg  [7:0]  row_full;
+    reg  [7:0]  beat_written;
 
     always @(*) begin
-        beat_written[0] = wr_valid[0] & !wr_addr[2];
-        beat_written[1] = wr_valid[1] & !wr_addr[8];
-        beat_written[2] = wr_valid[0] & wr_addr[2];
-        beat_written[3] = wr_valid[1] & wr_addr[8];
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            beat_written[i] = wr_valid[i % 2] & (wr_addr[6*(i%2) + 2 +: 2] == i[2:1]);
             row_full[i] = written_count[i][15];
         end
     end
 
-    wire advance = row_full[rows_written[1:0]];
+    wire advance = row_full[rows_written[2:0]];
 
     always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < 8; i = i + 1) begin
             written_next[i] = written_count[i];
-            if (advance && rows_written[1:0] == i[1:0]) begin
+            if (advance && rows_written[2:0] == i[2:0]) begin
                 written_next[i] = 16'd0;
             end
             if (beat_written[i]) begin
@@ -395,20 +392,20 @@ module fill_sequencer (
 
     always @(posedge clk) begin
         if (!reset_n[3]) begin
-            for (i = 0; i < 4; i = i + 1) begin
+            for (i = 0; i < 8; i = i + 1) begin
                 written_count[i] <= 16'd0;
             end
             rows_written <= 12'd0;
             rows_written_plus <= 12'd1;
-            written_limit <= 5'd4;
+            written_limit <= 5'd8;
         end else begin
-            for (i = 0; i < 4; i = i + 1) begin
+            for (i = 0; i < 8; i = i + 1) begin
                 written_count[i] <= written_next[i];
             end
             if (advance) begin
                 rows_written <= rows_written_plus;
                 rows_written_plus <= rows_written + 12'd2;
-                written_limit <= rows_written[4:0] + 5'd5;
+                written_limit <= rows_written[4:0] + 5'd9;
             end
         end
     end
@@ -439,9 +436,9 @@ module fill_sequencer (
     endfunction
 
     // ready for the next beat
-    // A beat may enter only when its ring row has been released, its row is within four of rows_written, so
+    // A beat may enter only when its ring row has been released, its row is within eight of rows_written, so
     // that the per-row counters never hold two rows at once, and an entry will be free for it. The next
-    // beat's row is never more than 32 rows past rows_released nor 4 past rows_written, so each bound is an
+    // beat's row is never more than 32 rows past rows_released nor 8 past rows_written, so each bound is an
     // equality with a limit kept in a register. A beat taken at the next edge reaches the buffer an edge
     // later, behind the beat in the port register and the one taken at this edge, so up to three entries
     // must be free now. Entries leaving in this cycle count as full, to keep the write choice off this path.

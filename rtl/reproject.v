@@ -3,6 +3,9 @@
 // when every history row its footprints can reach is written; quad_ready is registered and computed from
 // counters alone. Stage 2 adds each pixel's motion to its window position and clamps pixel 0's footprint
 // origin, so that read_busy can tell the fill sequencer three edges ahead which strips the read will use.
+// A quad whose footprint is that of the quad before it, in the same tile, repeats that read: the history
+// window leaves its macros idle and keeps the words it captured, and read_busy leaves the strips free for
+// fill writes.
 // Stage 3 checks each pixel's taps against the footprint and the column's virtual bands, and registers the
 // four bank addresses for the history window together with the context that travels east.
 module reproject #(
@@ -38,6 +41,7 @@ module reproject #(
     // window read
     output reg                  rd_valid,
     output reg  [7:0]           rd_strip,
+    output reg                  rd_repeat,
     output reg  [23:0]          rd_addr,
     output wire [7:0]           read_busy,
     output reg  [CTX_WIDTH-1:0] rd_ctx
@@ -123,6 +127,25 @@ module reproject #(
 
     wire [17:8] rows_at_least = tile_taken ? rows_at_least_next : rows_at_least_stay;
 
+    // first quad of a column of one tile after reset
+    // Its band is all that it needs, but the fill then has no lead, and beats that reads hold back stall the
+    // next tiles. The quad waits LEAD_CYCLES more, which an always-valid fill turns into that many beats of
+    // lead, and which a source that sends only the one band sees as a fixed delay.
+    localparam LEAD_CYCLES = 48;
+
+    reg  [5:0] lead_count;
+    reg        lead_done;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lead_count <= 6'd0;
+            lead_done <= 1'b0;
+        end else if (rows_at_least[8] && !lead_done) begin
+            lead_count <= lead_count + 6'd1;
+            lead_done <= (lead_count == LEAD_CYCLES - 1);
+        end
+    end
+
     // Rows needed before the first quad of a tile quad row, less 8 G: qy + 9, or 8 in a column's last tile.
     // The first quad after reset waits for two whole bands instead. That puts the fill 4 rows ahead of every
     // later need, so that beats held back by reads never stall the stream. The quad after a tile's last quad
@@ -131,7 +154,7 @@ module reproject #(
     wire [2:0] following_row = {quad_index_plus[6], quad_index_plus[3:2]};
     wire       rows_row_now = rows_at_least[9 + row];
     wire       rows_row_following = rows_at_least[9 + following_row];
-    wire       rows_now = last_tile ? rows_at_least[8] : (!started ? rows_at_least[16] : rows_row_now);
+    wire       rows_now = last_tile ? rows_at_least[8] & (started | lead_done) : (!started ? rows_at_least[16] : rows_row_now);
     wire       rows_following = tile_end ? (following_last ? rows_at_least[16] : rows_at_least[17]) : (following_last ? rows_at_least[8] : rows_row_following);
 
     // Writeback admission: position q must already have drained, so q - drain_reads < 512.
@@ -440,7 +463,14 @@ module reproject #(
     reg          sample_first_tile;
     reg          sample_last_tile;
     reg  [7:0]   strips_read;
+    reg          sample_repeat;
+    reg          sample_seen;
     wire         sample_clk;
+
+    // repeated footprint
+    // The stage 2 registers still hold the last quad's origin and tile, so an equal origin in the same tile
+    // means the same four words.
+    wire repeat_d = sample_seen & (origin_x_d == origin_x) & (origin_y_d == origin_y) & (input_tile == sample_tile);
 
     clock_gate u_sample_gate (
         .clk(clk),
@@ -467,14 +497,18 @@ module reproject #(
     always @(posedge clk) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
+            sample_seen <= 1'b0;
+            sample_repeat <= 1'b0;
             strips_read <= 8'd0;
         end else begin
             sample_valid <= input_valid;
-            strips_read <= input_valid ? {strips_read_d, strips_read_d} : 8'd0;
+            sample_seen <= sample_seen | input_valid;
+            sample_repeat <= input_valid & repeat_d;
+            strips_read <= (input_valid & !repeat_d) ? {strips_read_d, strips_read_d} : 8'd0;
         end
     end
 
-    // Every quad reads all four banks, so both row parities see the same strips. Each parity has its own
+    // Every read uses all four banks, so both row parities see the same strips. Each parity has its own
     // copy, to halve the load on the fill sequencer's write choice.
     assign read_busy = strips_read;
 
@@ -562,6 +596,7 @@ module reproject #(
 
     always @(posedge read_clk) begin
         rd_strip <= strip_d;
+        rd_repeat <= sample_repeat;
         rd_addr <= addr_d;
         rd_ctx <= ctx_d;
         read_tile <= sample_tile;
