@@ -3,9 +3,9 @@
 // registered address and enables, loaded with that read or with a fill write. The fill sequencer picks its
 // writes two cycles ahead from the strips of this read, so a write never falls on a macro that the read uses.
 // A read captures the outputs of the macros it used, and the next stage picks each bank's word from its own
-// four strips. A repeated read leaves the macros idle, so the captures still hold its words. The words leave
-// in bank order, and the crossbar puts them in footprint order from the origin parity that the context
-// carries.
+// four strips. A repeated half of a read leaves its macros idle, so their captures still hold its words.
+// The words leave in bank order, and the crossbar puts them in footprint order from the origin parity that
+// the context carries.
 module history_window #(
     parameter CTX_WIDTH = 224
 ) (
@@ -16,7 +16,7 @@ module history_window #(
     // footprint read from the front end
     input  wire                 rd_valid,
     input  wire [7:0]           rd_strip,
-    input  wire                 rd_repeat,
+    input  wire [1:0]           rd_repeat,
     input  wire [23:0]          rd_addr,
     input  wire [CTX_WIDTH-1:0] rd_ctx,
 
@@ -41,7 +41,7 @@ module history_window #(
     // channels has a cycle of its own.
     reg                  request_valid;
     reg  [7:0]           request_strip;
-    reg                  request_repeat;
+    reg  [1:0]           request_repeat;
     reg  [23:0]          request_addr;
     reg  [CTX_WIDTH-1:0] request_ctx;
     wire                 request_clk;
@@ -81,7 +81,7 @@ module history_window #(
     always @(*) begin
         for (i = 0; i < 16; i = i + 1) begin
             // macro i is bank i / 4, strip i % 4
-            read_hits[i] = request_valid & !request_repeat & (request_strip[2*(i/4) +: 2] == i[1:0]);
+            read_hits[i] = request_valid & !request_repeat[i/8] & (request_strip[2*(i/4) +: 2] == i[1:0]);
             write_hits[i] = wr_valid[i/8] & (wr_strip[2*(i/8) +: 2] == i[1:0]);
             macro_ce_d[i] = read_hits[i] | write_hits[i];
             macro_we_d[i] = write_hits[i];

@@ -3,9 +3,9 @@
 // when every history row its footprints can reach is written; quad_ready is registered and computed from
 // counters alone. Stage 2 adds each pixel's motion to its window position and clamps pixel 0's footprint
 // origin, so that read_busy can tell the fill sequencer three edges ahead which strips the read will use.
-// A quad whose footprint is that of the quad before it, in the same tile, repeats that read: the history
-// window leaves its macros idle and keeps the words it captured, and read_busy leaves the strips free for
-// fill writes.
+// A quad whose footprint shares the origin column and one row parity's row with the quad before it, in the
+// same tile, repeats that half of the read: the history window leaves those macros idle and keeps the words
+// it captured, and read_busy leaves that row parity's strips free for fill writes.
 // Stage 3 checks each pixel's taps against the footprint and the column's virtual bands, and registers the
 // four bank addresses for the history window together with the context that travels east.
 module reproject #(
@@ -41,7 +41,7 @@ module reproject #(
     // window read
     output reg                  rd_valid,
     output reg  [7:0]           rd_strip,
-    output reg                  rd_repeat,
+    output reg  [1:0]           rd_repeat,
     output reg  [23:0]          rd_addr,
     output wire [7:0]           read_busy,
     output reg  [CTX_WIDTH-1:0] rd_ctx
@@ -463,14 +463,17 @@ module reproject #(
     reg          sample_first_tile;
     reg          sample_last_tile;
     reg  [7:0]   strips_read;
-    reg          sample_repeat;
+    reg  [1:0]   sample_repeat;
     reg          sample_seen;
     wire         sample_clk;
 
-    // repeated footprint
-    // The stage 2 registers still hold the last quad's origin and tile, so an equal origin in the same tile
-    // means the same four words.
-    wire repeat_d = sample_seen & (origin_x_d == origin_x) & (origin_y_d == origin_y) & (input_tile == sample_tile);
+    // repeated words, by row parity
+    // The stage 2 registers still hold the last quad's origin and tile. The odd banks read footprint row
+    // origin_y | 1 and the even banks row (origin_y + 1) & ~1, so in the same tile and column the row
+    // halves name the same words.
+    wire       repeat_column = sample_seen & (origin_x_d == origin_x) & (input_tile == sample_tile);
+    wire [1:0] repeat_d = {repeat_column & (origin_y_d[4:1] == origin_y[4:1]),
+                           repeat_column & (origin_y_next_d[5:1] == origin_y_following[5:1])};
 
     clock_gate u_sample_gate (
         .clk(clk),
@@ -498,13 +501,13 @@ module reproject #(
         if (!rst_n) begin
             sample_valid <= 1'b0;
             sample_seen <= 1'b0;
-            sample_repeat <= 1'b0;
+            sample_repeat <= 2'd0;
             strips_read <= 8'd0;
         end else begin
             sample_valid <= input_valid;
             sample_seen <= sample_seen | input_valid;
-            sample_repeat <= input_valid & repeat_d;
-            strips_read <= (input_valid & !repeat_d) ? {strips_read_d, strips_read_d} : 8'd0;
+            sample_repeat <= {2{input_valid}} & repeat_d;
+            strips_read <= {{4{input_valid & !repeat_d[1]}} & strips_read_d, {4{input_valid & !repeat_d[0]}} & strips_read_d};
         end
     end
 

@@ -210,7 +210,7 @@ module tru #(
     reg  [11:0]          drain_reads_relay;
     wire                 rd_valid;
     wire [7:0]           rd_strip;
-    wire                 rd_repeat;
+    wire [1:0]           rd_repeat;
     wire [23:0]          rd_addr;
     wire [7:0]           read_busy;
     wire [CTX_WIDTH-1:0] rd_ctx;
