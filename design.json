@@ -58,13 +58,13 @@
       "+test=returns",
       "+test=columns",
       "+test=column_start",
-      "+test=history",
+      "+test=history +then=reg_reset",
       "+test=history_invalid",
       "+test=registers",
       "+test=gpu_reset",
-      "+test=reg_reset",
       "+test=reset_sweep",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=fill_rate"
     ],
     "timescale": "1ns/1ps"
   },

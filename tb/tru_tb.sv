@@ -10,6 +10,9 @@ module tru_tb;
   localparam int SCENE_EDGES        = 4;
   localparam int SCENE_HALF_RESHADE = 5;
   localparam int SCENE_DOWN         = 6;
+  localparam int SCENE_FIXED        = 7;
+  localparam int SCENE_ZOOM         = 8;
+  localparam int SCENE_STRIP        = 9;
 
   localparam int FAULT_NONE         = 0;
   localparam int FAULT_EXTRA_FIRST  = 1;
@@ -40,6 +43,10 @@ module tru_tb;
     bit right_edge;
     int fault;
     int invalid_quads;
+    int motion_x;
+    int motion_y;
+    int centre_x;
+    int centre_y;
   } tile_plan_t;
 
   typedef struct packed {
@@ -158,6 +165,12 @@ module tru_tb;
   bit reg_checking;
   longint watchdog_limit;
   longint last_progress;
+  longint reset_release_edge;
+  int throughput_scenarios;
+  int throughput_misses;
+  string scenario;
+  bit fill_always_valid;
+  longint band_edge;
 
   tile_plan_t plan [$];
   planned_write_t planned_writes [$];
@@ -279,6 +292,10 @@ module tru_tb;
       entry.right_edge = right_edge;
       entry.fault = FAULT_NONE;
       entry.invalid_quads = INVALID_NONE;
+      entry.motion_x = 0;
+      entry.motion_y = 0;
+      entry.centre_x = 0;
+      entry.centre_y = 0;
       plan.push_back(entry);
     end
   endfunction
@@ -405,6 +422,12 @@ module tru_tb;
         base_x = int'(random_range(-24, 24));
         base_y = int'(random_range(240, 255));
       end
+      SCENE_FIXED: begin
+        base_x = tile.motion_x;
+        base_y = tile.motion_y;
+      end
+      // footprint origin column 8 on even quads and 10 on odd ones, so one strip that moves on every quad
+      SCENE_STRIP: base_x = 32 * (2 * (index % 2) - quad_column(index));
       default: ;
     endcase
     for (int k = 0; k < 4; k++) begin
@@ -416,6 +439,10 @@ module tru_tb;
       end else if (tile.scene == SCENE_MIX || tile.scene == SCENE_EDGES) begin
         motion[k][0] += int'(random_range(-6, 6));
         motion[k][1] += int'(random_range(-6, 6));
+      end else if (tile.scene == SCENE_ZOOM) begin
+        // history at half the distance to the centre, so the motion is half the way back to it, rounded down
+        motion[k][0] = (16 * (tile.centre_x - 2 * quad_column(index) - k % 2)) >>> 1;
+        motion[k][1] = (16 * (tile.centre_y - 2 * quad_row(index) - k / 2)) >>> 1;
       end
       quad[32 * k +: 16] = 16'(motion[k][0]);
       quad[32 * k + 16 +: 16] = 16'(motion[k][1]);
@@ -462,7 +489,7 @@ module tru_tb;
 
     // scene policy
     case (tile.scene)
-      SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN: begin
+      SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN, SCENE_FIXED, SCENE_ZOOM, SCENE_STRIP: begin
         int depth_percent;
         int color_percent;
         int clamp_percent;
@@ -635,8 +662,8 @@ module tru_tb;
     bit ok;
     value = op.rdata;
     if (op.identify) begin
-      if (value[31:12] !== 20'h54520 || value[7:0] !== 8'h02 || (value[11:8] !== 4'd2 && value[11:8] !== 4'd4))
-        fail($sformatf("ID register read 0x%08h, expected 0x54520202 or 0x54520402", value));
+      if (value[31:12] !== 20'h54520 || value[7:0] !== 8'h03 || (value[11:8] !== 4'd2 && value[11:8] !== 4'd4))
+        fail($sformatf("ID register read 0x%08h, expected 0x54520203 or 0x54520403", value));
       else
         model.lanes = int'(value[11:8]);
       return;
@@ -819,6 +846,8 @@ module tru_tb;
     reshaded_quads.delete();
     return_edges.delete();
     released_return = 0;
+    band_edge = -1;
+    fill_always_valid = 0;
     accept_edges.delete();
     take_edges.delete();
     stall_edges.delete();
@@ -957,17 +986,34 @@ module tru_tb;
     end
   endfunction
 
-  // the first quad after a reset waits for the first column's first two bands, or its only band; later
-  // column starts follow the per-row rule, which the model checks on every quad
+  // the first quad after a reset waits for the first column's first two bands, or for its only band and
+  // 48 cycles more; later column starts follow the per-row rule, which the model checks on every quad
   function automatic void check_column_start(longint quad);
     tile_plan_t tile;
     longint needed;
+    longint after_band;
+    string label;
     if (quad != 0) return;
     tile = plan[0];
     needed = 128 * ((tile.column_tiles > 1) ? 2 : 1);
-    if (model.fill_beats < needed)
-      fail($sformatf("first quad after reset taken with %0d of the %0d fill beats of the first column's first bands",
-                     model.fill_beats, needed));
+    label = (scenario != "") ? {"fill_rate ", scenario} : test_name;
+    if (model.fill_beats < needed) begin
+      fail($sformatf("%s: first quad after reset taken with %0d of the %0d fill beats of the first column's first bands",
+                     label, model.fill_beats, needed));
+      return;
+    end
+    if (tile.column_tiles != 1) return;
+
+    after_band = cycle - band_edge;
+    if (after_band < 48)
+      fail($sformatf("%s: first quad after reset, column of one tile, taken at edge %0d, %0d edges after the band's last beat at edge %0d, expected at least 48",
+                     label, cycle, after_band, band_edge));
+    // The hold counts from the band's write, not from its last beat. A beat reaches the macro inputs four
+    // edges after the port takes it, and rows_written, the admission compare and quad_ready are registered
+    // after that, so 12 cycles are allowed for the write pipeline on top of the 48.
+    if (fill_always_valid && after_band > 48 + 12)
+      fail($sformatf("%s: first quad after reset, column of one tile, taken at edge %0d, %0d edges after the band's last beat at edge %0d with the fill and quads always valid, expected at most 60",
+                     label, cycle, after_band, band_edge));
   endfunction
 
   function automatic void take_quad();
@@ -1039,6 +1085,7 @@ module tru_tb;
       fill_taken_now = 1;
       model.take_fill(fill_data);
       if (alternative != null) alternative.take_fill(fill_data);
+      if (model.fill_beats == 128) band_edge = cycle;
     end
     if (shade_valid && shade_ready) begin
       shade_taken_now = 1;
@@ -1136,6 +1183,15 @@ module tru_tb;
     return real'(take_edges[last_quad] - take_edges[first_quad] + 4 / model.lanes) * 128.0 / real'(last_quad - first_quad + 1);
   endfunction
 
+  // edges with quad_ready low while quad waited, counted from the take before it
+  function automatic int stall_run(longint quad);
+    int count;
+    count = 0;
+    foreach (stall_edges[i])
+      if (stall_edges[i] > take_edges[quad - 1] && stall_edges[i] < take_edges[quad]) count++;
+    return count;
+  endfunction
+
   function automatic void check_no_stall(longint first_quad, longint last_quad, string what);
     foreach (stall_edges[i]) begin
       if (stall_edges[i] > take_edges[first_quad] && stall_edges[i] < take_edges[last_quad]) begin
@@ -1144,8 +1200,8 @@ module tru_tb;
         waiting = first_quad;
         while (waiting <= last_quad && take_edges[waiting] < stall_edges[i]) waiting++;
         waiting_tile = int'(waiting / 128);
-        fail($sformatf("%s: quad_ready low at edge %0d with quad %0d (tile %0d, index %0d, tile %0d of its column) waiting",
-                       what, stall_edges[i], waiting, waiting / 128, waiting % 128, plan[waiting_tile].tile_in_column));
+        fail($sformatf("%s: quad_ready low at edge %0d for %0d cycles with quad %0d (tile %0d, index %0d, tile %0d of its column) waiting",
+                       what, stall_edges[i], stall_run(waiting), waiting, waiting / 128, waiting % 128, plan[waiting_tile].tile_in_column));
       end
     end
   endfunction
@@ -1680,6 +1736,194 @@ module tru_tb;
     register_check_all();
   endtask
 
+  // fill_rate: a fill source that is always valid, and quad_ready high from the first quad to the last
+  function automatic void plan_columns(int tiles, int scene);
+    for (int t = 0; t < tiles; t += 8)
+      add_column((tiles - t < 8) ? tiles - t : 8, scene, t == 0, t + 8 >= tiles, t == 0);
+  endfunction
+
+  // Every scenario starts from its own gpu reset with the registers at their reset values. The plan is made in
+  // the time step of the release, so the fill is valid from the first edge after it.
+  task automatic start_scenario(string what, int latency_low_bound, int latency_high_bound);
+    final_checks();
+    restart_tiles = 0;
+    gpu_reset_pulse(0.3 * gpu_period);
+    reset_release_edge = cycle;
+    scenario = what;
+    fill_always_valid = 1;
+    traffic(0, 0, 0, 0, latency_low_bound, latency_high_bound);
+  endtask
+
+  // A scenario that loses throughput is counted and the run goes on, so that every scenario reports. One
+  // that the interface lists as slower reports its waits and leaves the rate check to its caller.
+  task automatic finish_scenario(output real cycles, input bit exception = 0);
+    string what;
+    longint last_quad;
+    int next;
+    int waits;
+    longint low_total;
+    string first_wait;
+    what = scenario;
+    wait_idle();
+    last_quad = planned_quads() - 1;
+    cycles = tile_cycles(0, last_quad);
+    $display("fill_rate %s: %0d tiles, first quad taken at edge %0d after the reset and %0d after the first band's last beat, %s cycles per tile",
+             what, plan.size(), take_edges[0] - reset_release_edge, take_edges[0] - band_edge, format_cycles(cycles));
+
+    // waits grouped by the quad that was held
+    next = 0;
+    waits = 0;
+    low_total = 0;
+    while (next < stall_edges.size() && stall_edges[next] < take_edges[0]) next++;
+    for (longint q = 1; q <= last_quad; q++) begin
+      int low;
+      low = 0;
+      while (next < stall_edges.size() && stall_edges[next] < take_edges[q]) begin
+        low++;
+        next++;
+      end
+      if (take_edges[q] - take_edges[q - 1] != low + 4 / model.lanes)
+        fail($sformatf("fill_rate %s: quad_valid low before tile %0d quad %0d", what, q / 128, q % 128));
+      if (low == 0) continue;
+      if (waits == 0) first_wait = $sformatf("%0d cycles before tile %0d quad %0d", low, q / 128, q % 128);
+      if (waits < 64 && !exception)
+        $display("fill_rate %s: quad_ready low %0d cycles before tile %0d quad %0d (tile %0d of its column)",
+                 what, low, q / 128, q % 128, plan[q / 128].tile_in_column);
+      waits++;
+      low_total += low;
+    end
+    if (waits > 64 && !exception) $display("fill_rate %s: %0d more waits", what, waits - 64);
+    if (exception) begin
+      $display("fill_rate %s: quad_ready low %0d cycles in %0d waits", what, low_total, waits);
+      final_checks();
+      return;
+    end
+
+    throughput_scenarios++;
+    if (waits > 0 || cycles != 512.0 / model.lanes) begin
+      throughput_misses++;
+      $display("BENCH FAIL fill_rate %s: quad_ready low after the first quad with the fill always valid, first %s, %0d cycles in %0d waits, %s cycles per tile against %0d",
+               what, first_wait, low_total, waits, format_cycles(cycles), 512 / model.lanes);
+    end
+    final_checks();
+  endtask
+
+  task automatic test_fill_rate();
+    int pans [5][2];
+    int centres [3][2];
+    int steps [34][2];
+    int scenes [3];
+    string names [3];
+    real cycles;
+    real worst;
+    check_id();
+    watchdog_limit = 150000;
+
+    // case 1: steady pans beyond the 16 pixels of reach
+    pans = '{'{640, 0}, '{-640, 0}, '{-2048, 0}, '{512, -96}, '{1024, 160}};
+    worst = 0;
+    foreach (pans[i]) begin
+      start_scenario($sformatf("case 1, pan (%0d, %0d)", pans[i][0], pans[i][1]), 480, 480);
+      plan_columns(24, SCENE_FIXED);
+      foreach (plan[t]) begin
+        plan[t].motion_x = pans[i][0];
+        plan[t].motion_y = pans[i][1];
+      end
+      finish_scenario(cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE fill_rate_pan_tile_cycles %s", format_cycles(worst));
+
+    // case 2: 2x zoom about a point of the tile, returns 1 to 100 cycles after their results
+    centres = '{'{1, 0}, '{0, 8}, '{32, 0}};
+    worst = 0;
+    foreach (centres[i]) begin
+      start_scenario($sformatf("case 2, zoom about (%0d, %0d)", centres[i][0], centres[i][1]), 1, 100);
+      plan_columns(16, SCENE_ZOOM);
+      foreach (plan[t]) begin
+        plan[t].centre_x = centres[i][0];
+        plan[t].centre_y = centres[i][1];
+      end
+      finish_scenario(cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE fill_rate_zoom_tile_cycles %s", format_cycles(worst));
+
+    // case 3: a new pan within the reach on every tile, from a list of 34 and then at random
+    steps = '{'{-29, -171}, '{-116, -190}, '{-70, -68}, '{-133, 54}, '{80, 160}, '{-161, -63}, '{73, -189},
+              '{29, -86}, '{63, 166}, '{17, 33}, '{96, 48}, '{-145, -192}, '{-160, -16}, '{-21, 40},
+              '{-156, -70}, '{24, 73}, '{160, 128}, '{176, -48}, '{13, 186}, '{80, -192}, '{-128, -64},
+              '{162, 101}, '{166, 191}, '{-176, -24}, '{-16, -112}, '{-134, -26}, '{143, 149}, '{-144, 16},
+              '{-80, 80}, '{64, -176}, '{-176, -160}, '{-144, -176}, '{56, 185}, '{32, 176}};
+    start_scenario("case 3, listed pan on every tile", 480, 480);
+    plan_columns(40, SCENE_FIXED);
+    foreach (plan[t]) begin
+      plan[t].motion_x = steps[t % 34][0];
+      plan[t].motion_y = steps[t % 34][1];
+    end
+    finish_scenario(cycles);
+    worst = cycles;
+    // the pans come from a hash of the tile number, so they do not move with the run's seed
+    start_scenario("case 3, random pan on every tile", 480, 480);
+    plan_columns(32, SCENE_FIXED);
+    foreach (plan[t]) begin
+      bit [63:0] hash;
+      hash = mix(64'h4649_4C4C_5241_5445 + 64'(t));
+      plan[t].motion_x = int'(hash[15:0] % 385) - 192;
+      plan[t].motion_y = int'(hash[47:32] % 385) - 192;
+    end
+    finish_scenario(cycles);
+    if (cycles > worst) worst = cycles;
+    $display("FIGURE fill_rate_pans_tile_cycles %s", format_cycles(worst));
+
+    // case 4: COLUMN_TILES written to 1 before the first quad, so the fill has only one band of lead
+    scenes = '{SCENE_STATIC, SCENE_PAN, SCENE_RANDOM};
+    names = '{"static", "pan", "random motion"};
+    worst = 0;
+    foreach (scenes[i]) begin
+      start_scenario($sformatf("case 4, columns of one tile, %s", names[i]), 480, 480);
+      for (int t = 0; t < 8; t++) add_column(1, scenes[i], 1, 1, t == 0);
+      finish_scenario(cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE fill_rate_column_start_tile_cycles %s", format_cycles(worst));
+
+    // case 5: every footprint in one strip, moving on every quad
+    start_scenario("case 5, one strip moving on every quad", 480, 480);
+    plan_columns(16, SCENE_STRIP);
+    finish_scenario(cycles, 1);
+    $display("FIGURE fill_rate_one_strip_tile_cycles %s", format_cycles(cycles));
+    $display("fill_rate case 5: the interface lists this stream as the exception to full rate, about 157 cycles a tile at four lanes");
+    // A guard against regression only, a little above the listed figure. At two lanes the reads leave the
+    // fill its cycles, so the rate is full.
+    if (model.lanes == 4 && cycles > 160.0)
+      fail($sformatf("fill_rate case 5: %s cycles per tile at four lanes, more than 160", format_cycles(cycles)));
+    if (model.lanes == 2 && cycles != 256.0)
+      fail($sformatf("fill_rate case 5: %s cycles per tile at two lanes, expected 256", format_cycles(cycles)));
+
+    if (throughput_misses > 0)
+      fail($sformatf("fill_rate: %0d of %0d scenarios lost throughput with the fill always valid", throughput_misses, throughput_scenarios));
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "motion": test_motion();
+      "returns": test_returns();
+      "columns": test_columns();
+      "column_start": test_column_start();
+      "history": test_history();
+      "history_invalid": test_history_invalid();
+      "registers": test_registers();
+      "gpu_reset": test_gpu_reset();
+      "reg_reset": test_reg_reset();
+      "reset_sweep": test_reset_sweep();
+      "both_resets": test_both_resets();
+      "fill_rate": test_fill_rate();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   // clocks and the two sampling loops
   task automatic run_gpu_clock();
     realtime low;
@@ -1774,21 +2018,17 @@ module tru_tb;
       end
     join
 
-    case (test_name)
-      "workload": test_workload();
-      "motion": test_motion();
-      "returns": test_returns();
-      "columns": test_columns();
-      "column_start": test_column_start();
-      "history": test_history();
-      "history_invalid": test_history_invalid();
-      "registers": test_registers();
-      "gpu_reset": test_gpu_reset();
-      "reg_reset": test_reg_reset();
-      "reset_sweep": test_reset_sweep();
-      "both_resets": test_both_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +then names a second test, which starts from a gpu reset of its own
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1) begin
+        if (!$value$plusargs("then=%s", test_name)) break;
+        final_checks();
+        $display("tru_tb: then test %s", test_name);
+        restart_tiles = 0;
+        gpu_reset_pulse(0.3 * gpu_period);
+      end
+      run_test();
+    end
     final_checks();
     $display("tru_tb: %0d results, %0d drain beats, %0d gpu_clk cycles", results_seen, drains_seen, cycle);
     if (!failed) $display("BENCH PASS");
