@@ -29,10 +29,10 @@ Clocks and resets
      - 100 MHz, asynchronous to ``gpu_clk``
    * - ``gpu_rst_n``
      - in
-     - active low, asynchronous assertion; at least 4 ``gpu_clk`` cycles long
+     - active low, asynchronous assertion; low across at least 4 rising edges of ``gpu_clk``
    * - ``reg_rst_n``
      - in
-     - active low, asynchronous assertion; at least 4 ``reg_clk`` cycles long
+     - active low, asynchronous assertion; low across at least 4 rising edges of ``reg_clk``
    * - ``scan_en``
      - in
      - scan shift enable; 0 in functional mode
@@ -107,20 +107,23 @@ bits          field
 Motion is in pixels from the current pixel to its position in last frame's
 history, so positive y points down. Bits 289 to 291 are meaningful on a tile's
 first quad only. TRU counts quads, tiles and column position itself and follows
-its own counts. It compares bits 288 to 290 with them on every quad, and any
-difference sets ``STATUS.sequence_error``. Bit 291 is not checked.
+its own counts. It compares bit 288 with them on every quad, and bits 289 and
+290 on a tile's first quad, and any difference sets ``STATUS.sequence_error``.
+Bit 291 is not checked.
 
 History invalid (bit 292) is read on a tile's first quad only and is ignored
-on the other quads. The pre-pass sets it on the first tile of a new view, so
-that no tile of that view is matched against the old view's history. A tile
+on the other quads. The pre-pass sets it on every tile of a new view's first
+frame, so that no tile of that frame is matched against the old view's history. A tile
 taken with it at 1 reshades every pixel with reason 1, as ``CONTROL.enable``
 at 0 does, and sets ``STATUS.history_invalid_seen``. Like the configuration,
 it applies to the whole tile. Release 1.4 ignores the bit, and a pre-pass that
 sends 0 there sees no difference between the releases.
 
 ``quad_ready`` is low while the history rows or the writeback position that
-the next quad needs are not yet available (see the plan, Admission). It does
-not depend on ``quad_data``.
+the next quad needs are not yet available (see the plan, Admission), for one
+cycle at a column's first quad when ``COLUMN_TILES`` changes just then, and
+during the hold of the first quad after a reset described under History fill
+in. It does not depend on ``quad_data``.
 
 History fill in (west)
 ----------------------
@@ -141,12 +144,22 @@ row, column after column, with no band above a column's first tile and none
 below its last.
 
 After a reset the first quad is taken only once the first column's first two
-bands have arrived (one band for a column of one tile). From then on a quad row
-is taken once every row that its footprints can reach has arrived. In steady
-state the stream runs about one band ahead of the quads, and TRU lowers
-``fill_ready`` while the next beat's ring row is still in use (see the plan,
-History window). A fill source
-that is always valid never reduces throughput.
+bands have arrived. For a column of one tile it waits for that tile's band and
+is then held 48 cycles more, so it is taken no sooner than 48 cycles after the
+band's last beat, and an always-valid fill gains that much lead. From then on a quad row is taken once every row that its
+footprints can reach has arrived. In steady state the stream runs about one
+band ahead of the quads, and TRU lowers ``fill_ready`` while the next beat's
+ring row is still in use (see the plan, History window).
+
+A fill source that is always valid never reduces throughput, with one
+exception. Each macro has one port, so a fill beat waits while its strip is
+read. When the footprint's origin column changes on every quad and the
+footprints keep one strip in use in almost every cycle of a tile (all in that
+strip, or on its edge), that strip's beats are written only while
+``quad_ready`` is low, and at four lanes the stream runs at about 157 cycles a
+tile (at two lanes the reads leave every other cycle free). Pans, zooms and
+motion clamped at the window's edge repeat footprints or spread them over the
+strips, and keep the full rate.
 
 Shaded-quad return in (west)
 ----------------------------
@@ -225,21 +238,21 @@ be raised once ``reg_ack`` is 0. An access takes about 6 ``reg_clk`` cycles.
 index  name              access  reset       fields
 =====  ================  ======  ==========  ===============================================
 0      CONTROL           RW      0x00000001  [0] enable reuse; with 0 every pixel is reshaded with reason 1
-1      COLUMN_TILES      RW      0x00000008  [7:0] tiles per tile column, 1 to 255; a write of 0 stores 1
+1      COLUMN_TILES      RW      0x00000008  [7:0] tiles per tile column, 1 to 255; writes use bits [7:0], and a field of 0 stores 1
 2      DEPTH_TOLERANCE   RW      0x00000100  [23:0] largest accepted depth difference
 3      COLOR_TOLERANCE   RW      0x00000010  [10:0] accepted distance outside the color bounds, in codes
-4      MAX_AGE           RW      0x00000040  [7:0] history of this age or older is reshaded; writes are clamped to 1 to 254
+4      MAX_AGE           RW      0x00000040  [7:0] history of this age or older is reshaded; bits [7:0] of a write are clamped to 1 to 254
 5      RATE_THRESHOLDS   RW      0x30201008  [6:0] T1, [14:8] T2, [22:16] T3, [30:24] T4
 6      STATUS            R/W1C   0x00000002  [0] sequence_error, sticky, write 1 to clear; [1] idle (read only); [2] history_invalid_seen, sticky, write 1 to clear (release 1.4.1)
-7      TILE_COUNT        R       0           tiles whose last result has left, wraps
-8      RESHADE_COUNT     R       0           reshaded pixels, wraps
+7      TILE_COUNT        R       0           [31:0] tiles whose last result has left, wraps
+8      RESHADE_COUNT     R       0           [31:0] reshaded pixels, wraps
 9      ID                R       0x54520n03  n = LANES; [7:0] revision: 0x01 in release 1.4, 0x02 in release 1.4.1 and 0x03 in release 1.5
 =====  ================  ======  ==========  ===============================================
 
 Unused bits read 0. ``reg_rdata`` is 0 after a write. ``TILE_COUNT``,
 ``RESHADE_COUNT`` and ``STATUS.idle`` may show an event one cycle after it.
 ``STATUS.idle`` is 1 when no quad is in the pipeline and
-every taken quad has drained.
+every taken quad's drain beat has been transferred.
 
 ``STATUS.history_invalid_seen`` is set at most two ``gpu_clk`` cycles after the
 edge that takes the tile's first quad. A clearing write that reaches the bit in
@@ -247,7 +260,9 @@ a later cycle clears it, and one in the same or an earlier cycle leaves it set.
 Seen from the ports, a tile whose first quad is taken two or more ``gpu_clk``
 cycles before the clearing request is registered on ``reg_clk`` is cleared, one
 taken after ``reg_ack`` rises stays set, and in between either result is
-correct.
+correct. ``STATUS.sequence_error`` is set at most two ``gpu_clk`` cycles after
+the edge that takes the quad, and meets a clearing write as
+``history_invalid_seen`` does.
 
 Configuration registers 0 and 2 to 5 are sampled when a tile's first quad is
 taken, and the whole tile uses the sampled values. ``COLUMN_TILES`` is sampled
@@ -296,7 +311,10 @@ neighbour must restart with TRU after ``gpu_rst_n``:
 * the fill source restarts with that column's first band;
 * the return path drops every return for results sampled before the reset;
 * the drain receiver drops its partial tile and resumes with the first tile
-  after the restart, which is the pre-pass's restart tile.
+  after the restart, which is the pre-pass's restart tile;
+* software writes the configuration again, and the pre-pass sends its first
+  quad only after those writes are acknowledged (a tile taken earlier uses the
+  reset values).
 
 ``reg_rst_n`` alone resets the register port's handshake on both clocks and
 nothing else. The configuration registers keep their values and streaming

@@ -29,8 +29,8 @@ can stop it.
 stage  unit                   work                            register
 =====  =====================  ==============================  ==============
 1      ``reproject``          input register                  quad
-2      ``reproject``          pixel position plus motion      sample positions
-3      ``reproject``          footprint origin, checks        footprint, addresses
+2      ``reproject``          position plus motion, origin    samples, origin, strips
+3      ``reproject``          tap checks, bank addresses      footprint, addresses
 4      ``history_window``     transport to the channels       request
 5      ``history_window``     per-macro address and enables   macro inputs
 6      macro                  read                            macro output
@@ -119,7 +119,14 @@ rows ``8 G`` to ``8 G + 7``, and global row ``R`` lives in ring row
 from ``8 G + qy - 8`` to ``8 G + qy + 8``.
 
 The 2 x 2 footprint needs one word from each bank, so every quad reads four
-macros, from one strip or two neighbouring ones. Each bank captures the
+macros, from one strip or two neighbouring ones. The two even banks read one
+footprint row and the two odd banks the other. When a quad has the origin
+column of the quad before it, in the same tile, and the same row in one row
+parity, it repeats that half of the read: the front end marks it at stage 2,
+and the window leaves those two macros idle and keeps the words captured for
+the quad before. A repeated half takes no macro cycle, so it leaves that row
+parity's strip to the fill. The footprint's rows stay written and unreleased
+between the two quads, because both belong to one tile. Each bank captures the
 outputs of its own four macros, and its strip select picks the strip that was
 read, so only four words leave the window. They leave in bank order. Footprint
 quad ``(i, j)`` of origin ``(Ox, Oy)`` lies in bank ``((Ox + i) mod 2,
@@ -151,10 +158,15 @@ starts at 0 would be set to -4 after tile 0's first block row). Both counts may
 reach the other end any number of cycles late, which costs only throughput, but
 the need and the release value are exact: one row tighter either way lets a
 read find a stale or unwritten row (see runs/model.rst). The first
-quad after the reset also waits for ``rows_written >= 16`` (8 when the first
-column has one tile). Without that lead the fill and the quads start at the same
-rate, every beat held back by a strip read stalls the quads, and a 12-tile
-trial ran at 131 cycles a tile. Later column changes need no such wait.
+quad after the reset also waits for ``rows_written >= 16``. When the first
+column has one tile it waits for ``rows_written >= 8`` instead and then 48
+cycles more. Without that lead the fill and the quads start at the same rate,
+every beat held back by a strip read stalls the quads, and a 12-tile trial ran
+at 131 cycles a tile. A column of one tile needs only its own band, so the
+48-cycle hold gives the lead without asking the fill source for a second band
+before the first quad. Without the hold, the bench's static scene in columns
+of one tile waited 21 cycles before tile 1 and 13 before tile 2. Later column
+changes need no such wait.
 
 ``COLUMN_TILES`` is sampled at a column's first quad, and that quad also waits
 one cycle when the register changes just then, so the height used for admission
@@ -189,13 +201,28 @@ write-data register of 256 bits that feeds its four macros. An entry is free
 again once its write is chosen, and a beat counts as written at the edge that
 loads it into the macro inputs. An assertion in ``history_window`` checks that
 no macro is read and written in one cycle.
-``rows_written`` advances to the row of the oldest beat still buffered, or to
-the row of the next beat to arrive when the buffer is empty.
+A counter of written beats is kept for each row mod 8. ``rows_written``
+advances by one row in each cycle in which the counter of row
+``rows_written`` mod 8 has reached 16, and that counter is cleared as it
+advances. A beat is taken only when its row is less than 8 rows past
+``rows_written``.
 
 With a static scene the reads sit in strip 1 for blocks 0, 1, 4 and 5 and in
 strip 2 for the others, 32 cycles at a time, so strip 1's beats wait up to 32
-cycles. A cycle model gave 12 to 16 buffered beats for a static scene, a pan and
-random motion.
+cycles. A beat held back by a read is caught up only while ``quad_ready`` is
+low, because at full rate the fill brings exactly one beat per quad. Three rules
+keep it from coming to that. A repeated half read leaves its strip free, which
+matters where the reads would otherwise stay on one strip for whole tiles
+(motion beyond the reach, where every origin clamps to one edge, or a 2x zoom,
+where neighbouring quads share their footprint). The 8-row bound on
+``rows_written`` lets the fill go on while one strip's beats wait, as they do
+across a tile boundary where the pan changes and one strip is read with few
+gaps for about 70 cycles. The bound is then the buffer, whose 16 entries hold
+one strip's beats of about 64 cycles. The first quad's lead after a reset is
+described under Admission. One case is left. When the origin column changes on
+every quad and the reads keep one strip's macros busy in almost every cycle of
+a tile, that strip's beats wait for stalls, and a tile takes about 157 cycles
+(the bench's case with origins alternating between columns 8 and 10).
 
 Tile columns
 ------------
@@ -242,6 +269,8 @@ first failing test gives the reason:
    ``v > max + COLOR_TOLERANCE`` gives reason 3, with the bounds widened in
    unbounded integers;
 3. age: a history age of ``MAX_AGE`` or more gives reason 3.
+
+A pixel that has reason 1 is not tested further.
 
 A reused pixel's color is each channel clamped, ``min(max(v, lo), hi)`` with
 ``lo`` and ``hi`` the bounds, and its new age is the history age plus 1. Since
