@@ -13,6 +13,7 @@ module tru_tb;
   localparam int SCENE_FIXED        = 7;
   localparam int SCENE_ZOOM         = 8;
   localparam int SCENE_STRIP        = 9;
+  localparam int SCENE_STRIP_EDGE   = 10;
 
   localparam int FAULT_NONE         = 0;
   localparam int FAULT_EXTRA_FIRST  = 1;
@@ -428,6 +429,11 @@ module tru_tb;
       end
       // footprint origin column 8 on even quads and 10 on odd ones, so one strip that moves on every quad
       SCENE_STRIP: base_x = 32 * (2 * (index % 2) - quad_column(index));
+      // footprint origin column 15 on every quad, across strips 1 and 2, and the origin row one lower on alternate quads
+      SCENE_STRIP_EDGE: begin
+        base_x = 16 * (14 - 2 * quad_column(index));
+        base_y = 32 * ((quad_column(index) + quad_row(index)) % 2);
+      end
       default: ;
     endcase
     for (int k = 0; k < 4; k++) begin
@@ -489,7 +495,7 @@ module tru_tb;
 
     // scene policy
     case (tile.scene)
-      SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN, SCENE_FIXED, SCENE_ZOOM, SCENE_STRIP: begin
+      SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN, SCENE_FIXED, SCENE_ZOOM, SCENE_STRIP, SCENE_STRIP_EDGE: begin
         int depth_percent;
         int color_percent;
         int clamp_percent;
@@ -1900,6 +1906,12 @@ module tru_tb;
       fail($sformatf("fill_rate case 5: %s cycles per tile at four lanes, more than 160", format_cycles(cycles)));
     if (model.lanes == 2 && cycles != 256.0)
       fail($sformatf("fill_rate case 5: %s cycles per tile at two lanes, expected 256", format_cycles(cycles)));
+
+    // case 6: a fixed origin column on the edge of two strips, so every quad repeats the half of one row parity
+    start_scenario("case 6, strip edge with the origin row stepping", 480, 480);
+    plan_columns(16, SCENE_STRIP_EDGE);
+    finish_scenario(cycles);
+    $display("FIGURE fill_rate_strip_edge_tile_cycles %s", format_cycles(cycles));
 
     if (throughput_misses > 0)
       fail($sformatf("fill_rate: %0d of %0d scenarios lost throughput with the fill always valid", throughput_misses, throughput_scenarios));
