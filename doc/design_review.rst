@@ -147,3 +147,54 @@ designs, equivalence and ECOs, and the interface, specification and RTL of relea
 
 The base's hold bar at FF is +6 ps, the ECO configuration includes the bump file so that IR drop is computed
 from the bumps, and a regression of the global-route overflow is counted against release 1.2's figures.
+
+Rows E1 to E5 concern release 1.4.1's metal-only ECO, which stands at commit 77b5a76. From release 1.5 the
+history invalid bit is in the RTL and the layout is made again.
+
+Fill path of release 1.5
+------------------------
+
+With an always-valid fill the quad stream stalled whenever reads stayed on one strip (pans beyond the reach,
+2x zooms, a different pan on each tile, a first column of one tile after reset). The plan's fix (repeated
+reads, the fill 8 rows past ``rows_written``, a 48-cycle hold of the first quad of a one-tile column) was read
+against the requirements and the plan by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Origins held on a strip's edge (column 15) with the row stepping by one on alternate quads never repeat a whole footprint, so every read holds strips 1 and 2 and the fill runs at about 160 cycles a tile, though the interface promised full rate for any footprint not inside one strip.
+     - medium
+     - The repeat is decided for each row parity: the same origin column and the same row for that parity leave that parity's two macros idle. The exception is stated as footprints that keep one strip in use in almost every cycle while the origin column changes on every quad.
+     - bench ``fill_rate`` (the strip-edge case at 128 cycles a tile, and the exception's figure)
+   * - F2
+     - The claim that the remaining case cannot run at full rate with one port per macro was too broad: with origins clamped and rows alternating, one row parity's words repeat.
+     - low
+     - Covered by the per-parity repeat of F1. The claim now names a changing origin column.
+     - as F1
+   * - F3
+     - The plan gave two definitions of ``rows_written``, and the old one (the oldest buffered row) counts a row whose last beat is still in the write pipeline.
+     - low
+     - The old sentence is replaced by the counter rule.
+     - the assertion in ``reproject`` on every window read
+   * - F4
+     - The stage table put the footprint origin at stage 3, one edge too late for the fill choice.
+     - low
+     - The table gives the origin, the strips and the repeat mark at stage 2.
+     - document only
+   * - F5
+     - The interface's ``quad_ready`` sentence hid the 48-cycle hold and the one-cycle wait on a ``COLUMN_TILES`` change.
+     - low
+     - Both are listed there.
+     - bench ``column_start`` and ``fill_rate`` (first quad 48 to 60 cycles after the band)
+   * - F6
+     - The 8-row bound was said to let one strip's beats wait about 70 cycles, but the 16-entry buffer fills after about 64.
+     - low
+     - The plan states the buffer as the bound. The pan list of the bench still runs at full rate over 40 tiles.
+     - bench ``fill_rate``

@@ -27,21 +27,21 @@ making progress. All runs together take under 40 s.
    * - ``+test=columns``
      - column heights 1, 2, 3, 8 and 255, virtual bands, sequence-error detection
    * - ``+test=column_start``
-     - admission at column starts: the first quad after a reset waits for the first column's first two bands, later columns follow the per-row rule with the fill held at band ends, and a column-height write at each tile end costs no cycle
-   * - ``+test=history``
-     - invalid records, age limits (``MAX_AGE`` 1 and 254), tolerance edges, ``CONTROL.enable`` 0
+     - admission at column starts: the first quad after a reset waits for the first column's first two bands (for a column of one tile, its band and then at least 48 cycles), later columns follow the per-row rule with the fill held at band ends, and a column-height write at each tile end costs no cycle
+   * - ``+test=history +then=reg_reset``
+     - invalid records, age limits (``MAX_AGE`` 1 and 254), tolerance edges, ``CONTROL.enable`` 0; then, after a gpu reset, ``reg_rst_n`` alone in each phase of a register access, at its minimum length, and an access in the first cycle after it
+   * - ``+test=history_invalid``
+     - the history invalid bit on first quads only, on other quads only and on every quad, with ``CONTROL.enable`` at 1 and 0, ``CONTROL`` toggled with a tile's first quad held back 0 to 130 cycles after the request, and ``STATUS`` cleared against sets over the same window
    * - ``+test=registers``
      - reset values, every field, clamps, write-1-to-clear, unknown indexes, configuration writes in mid-tile, writes that meet a long gpu reset and are read back
    * - ``+test=gpu_reset``
      - ``gpu_rst_n`` alone in mid-traffic at ten offsets within a period, at its minimum length, with a checker that fails on any valid-and-ready edge during reset; a transfer in the first cycle after the reset
-   * - ``+test=reg_reset``
-     - ``reg_rst_n`` alone in each phase of a register access, at its minimum length; an access in the first cycle after it
    * - ``+test=reset_sweep``
      - ``gpu_rst_n`` asserted in ``gpu_clk`` steps across two ``reg_clk`` cycles after each read and write request: the four-phase order holds and read data is the model's
-   * - ``+test=reset_sweep +seed=2``
-     - the same sweep at another ``reg_clk`` phase
    * - ``+test=both_resets``
      - both resets together at minimum length, in mid-traffic
+   * - ``+test=fill_rate``
+     - every source always valid, each case from its own gpu reset, ``quad_ready`` never low after the first quad: pans beyond the reach, 2x zooms about three tile corners, a different pan on each tile (a list of 34 and random pans up to 12 pixels), first columns of one tile (static, pan, random) with the first quad 48 to 60 cycles after the band's last beat, origins on the edge of strips 1 and 2 with the row stepping by one on alternate quads; and the interface's one listed exception, origins alternating between columns 8 and 10, measured (about 157 cycles a tile) and failed only above 160
 
 Besides the top-level bench, three unit benches in tests/unit/ check the window
 path, the lanes and the writeback against plain calculations, each with an
@@ -59,21 +59,20 @@ The sign-off bench may not override a parameter, so review case R4's run at
 two lanes is ``make lanes2``: it builds the same bench against a copy of the
 top whose ``LANES`` default is 2, and runs the workload. It gives
 ``FIGURE lanes 2``, ``FIGURE tile_cycles 256`` and ``FIGURE latency_cycles 16``.
-The other eleven runs also pass at two lanes, but only the workload is in the
-target.
+The other eleven runs also pass at two lanes (on commit 2726662's RTL and
+bench), where ``fill_rate`` gives 256 cycles a tile in every case, the listed
+exception included, but only the workload is in the target.
 
-Release 1.4.1
--------------
+A bench takes at most twelve runs, so the second ``reset_sweep`` seed was
+dropped when ``history_invalid`` came in, and ``history`` and ``reg_reset``
+share one run. Inside a register access the bench accepts both results that
+the interface allows, so a set of ``STATUS.history_invalid_seen`` and a clear
+meeting in one cycle cannot be told apart at the ports, and the bench does not
+check that rule. The equivalence proof against the RTL covers it.
 
-Release 1.4.1's bench is the base bench with ``eco/bench.patch``, written from the specification apart from
-the RTL patch. Its model reads the history invalid bit on a tile's first quad, keeps
-``STATUS.history_invalid_seen`` and gives ID revision 0x02. The new run ``history_invalid`` reads ID, drives
-the bit on first quads only, on other quads only and on every quad with ``CONTROL.enable`` at 1 and at 0,
-toggles ``CONTROL`` with a tile's first quad held back 0 to 130 cycles after the request, and clears
-``STATUS`` against sets over the same window. Inside a register access the bench accepts both results
-that the interface allows, so a set and a clear meeting in one cycle cannot be told apart at the ports; the
-equivalence proof against the RTL covers that rule. The ECO's design description runs it in place of the
-second ``reset_sweep`` seed, since a bench takes at most twelve runs. All runs pass at four and at two
-lanes (``make eco-lanes2`` builds the patched copy at two lanes). Four faults planted in the new logic (the bit ignored, the bit
-taken on other quads, a clear lost, the old ID byte) each fail the patched bench in the sign-off's faults
-check.
+Every ``fill_rate`` case failed on the RTL before the fill-path changes of
+release 1.5 (commit 83ffb80): the pans ran at 156.6 to 162.5 cycles a tile, the
+zooms at 158.3 to 160.2, the pan list waited 8 cycles before tile 25's quad 12,
+and a static one-tile column waited 21 cycles before tile 1 and 13 before tile
+2. With the hold of the first quad set to 8 cycles instead of 48, the
+first-quad check failed at 17 cycles after the band.
