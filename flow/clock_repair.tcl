@@ -117,6 +117,7 @@ set index 0
 set feeder 0
 set relays 0
 set relay_um 60.0
+set segment_um 90.0
 dict for {key macros} $feeds {
     set net [$block findNet [lindex $key 0]]
     set from [driver_of $net]
@@ -141,12 +142,18 @@ dict for {key macros} $feeds {
     set group_x [expr {$xs / [llength $macros] / $micron}]
     set group_y [expr {$ys / [llength $macros] / $micron}]
 
-    # A long way from feeder to group takes a relay at its middle. The 107 um wire to macro_group_1 of run 12
-    # reached 63.5 ps of slew at SS once routed.
-    if {abs($group_x - $feed_x) + abs($group_y - $feed_y) > $relay_um} {
-        set feed [new_clock_buffer BUFx24_ASAP7_75t_L macro_relay_$feeder \
-            [expr {($feed_x + $group_x) / 2}] [expr {($feed_y + $group_y) / 2}] $feed]
-        incr relays
+    # A long way from feeder to group takes relays, evenly spaced, so that no stretch is longer than about
+    # 90 um. The 107 um wire to macro_group_1 of run 12 reached 63.5 ps of slew at SS once routed, and run
+    # 25's single relay on a 302 um way to the writeback's depth macros left 150 um stretches at 73 ps.
+    set way [expr {abs($group_x - $feed_x) + abs($group_y - $feed_y)}]
+    if {$way > $relay_um} {
+        set stretches [expr {max(2, int(ceil($way / $segment_um)))}]
+        for {set stretch 1} {$stretch < $stretches} {incr stretch} {
+            set share [expr {double($stretch) / $stretches}]
+            set feed [new_clock_buffer BUFx24_ASAP7_75t_L macro_relay_${feeder}_$stretch \
+                [expr {$feed_x + ($group_x - $feed_x) * $share}] [expr {$feed_y + ($group_y - $feed_y) * $share}] $feed]
+            incr relays
+        }
     }
     set group [new_clock_buffer BUFx16f_ASAP7_75t_L macro_group_$feeder $group_x $group_y $feed]
     incr feeder
