@@ -6,12 +6,11 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 24, the layout of release 1.4, read from the
+The figures are those of run 27, the layout of release 1.5, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
-another run. Release 1.4.1 is the same layout with a change in the metal and
-via layers only, and differs where `Release 1.4.1`_ says. The release notes
-(doc/release.rst) give the verdicts of the whole sign-off runs (see
-`Open items`_).
+another run. What changed for a neighbour since release 1.4 is under
+`Release 1.5`_. The release notes (doc/release.rst) give the verdicts of the
+whole sign-off runs (see `Open items`_).
 
 Outline and pins
 ----------------
@@ -68,31 +67,31 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 24), with an ideal clock edge at the block's clock pin
+is read from them (run 27), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 713.8 ps at SS and must not change before 259.7 ps. The hold times
-are large because the block's registers are clocked about 324 ps after its pin
-at SS on run 24 (see `Clocks`_).
+arrive by 687.4 ps at SS and must not change before 249.4 ps. The hold times
+are large because the block's registers are clocked long after its pin (see
+`Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             292 in   713.8              259.7             739.7              178.9
-``quad_ready``   1 out    569.2              435.8             358.1              266.2
-fill             513 in   813.6              252.7             816.8              178.8
-``fill_ready``   1 out    569.4              403.7             363.7              257.6
-shade            129 in   792.9              280.2             804.5              180.0
-``shade_ready``  1 out    554.0              410.6             351.3              255.6
-result           153 out  570.9              393.9             351.0              240.1
-``drain_ready``  1 in     785.2              240.8             794.3              173.2
-drain            258 out  633.3              403.2             379.5              245.3
-register         41 in    9,626.6            21.6              9,826.8            23.4
-register         33 out   487.5              248.2             244.3              133.5
+quad             293 in   687.4              249.4             707.0              165.3
+``quad_ready``   1 out    579.0              393.1             356.9              242.1
+fill             513 in   792.9              241.5             796.2              164.8
+``fill_ready``   1 out    554.4              389.4             352.3              249.5
+shade            129 in   753.5              260.2             774.5              165.0
+``shade_ready``  1 out    544.3              379.3             341.9              237.1
+result           153 out  560.2              373.3             340.9              221.3
+``drain_ready``  1 in     755.8              218.7             780.6              152.8
+drain            258 out  570.6              366.7             343.8              221.6
+register         41 in    9,610.9            10.2              9,817.4            17.9
+register         33 out   426.7              215.5             215.1              117.8
 ===============  =======  =================  ================  =================  ================
 
-Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:291]`` and
+Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:293]``, ``quad_data[291]`` and
 ``reg_wdata[31]``) have no arc. The views hold the grade's aging, so the chip must not derate the TRU
 instances' arcs again. The block's own setup and hold uncertainty (22 and 8 ps)
 is not in the arcs, and the chip adds its own.
@@ -140,8 +139,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer inside the block, two edges after the port rises. The chip must
-hold ``gpu_rst_n`` low for at least 4 ``gpu_clk`` cycles and ``reg_rst_n`` for
-at least 4 ``reg_clk`` cycles, and neither may glitch. In the timing views
+hold ``gpu_rst_n`` low across at least 4 rising edges of ``gpu_clk`` and
+``reg_rst_n`` across at least 4 of ``reg_clk``, and neither may glitch. In the timing views
 ``gpu_rst_n`` has a setup arc to ``gpu_clk`` (190 to 217 ps at SS over the
 transitions of the view, run 22) and arcs to the five stream readies and
 valids, which it clears at once. The setup arc was 86 to 122 ps on run 20.
@@ -203,7 +202,7 @@ Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 483 flops (run 24), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
+flops. The longest holds 484 flops (run 27), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -275,35 +274,25 @@ resistances as sign-off makes it. Read a SPEF with the netlist view. The open
 timer does not find its flat instance names when the block is read from the
 DEF, because the hierarchy dividers in those names are not escaped.
 
-Release 1.4.1
--------------
+Release 1.5
+-----------
 
-Release 1.4.1 reads ``quad_data[292]``, history invalid, on a tile's first quad
-(doc/interface.rst). A pre-pass that sends 0 there, as it must on release 1.4,
-sees no change. The register map gains ``STATUS[2]``,
-``history_invalid_seen`` (sticky, write 1 to clear), and ID reads revision
-0x02 (0x54520402 at four lanes) where release 1.4 reads 0x01.
+Release 1.5 is a new layout (run 27) of RTL that holds release 1.4.1's history
+invalid bit and a mended fill path. Outline, pins, pin order and the grid's M8
+and M9 straps are those of release 1.4. For a neighbour:
 
-The change is made in the metal and via layers alone, so outline, pins, cells,
-clock tree, power grid and the placement of every cell are those of release
-1.4, and the chip can take the same base layers. ``quad_data[292]`` gets timing
-arcs that it had none of. In the timing views of release 1.4.1 (run 24) it is
-captured by a register of the west port band behind the pin's buffer and five
-hold buffers:
-
-=========================  ========================  =========================
-arc of ``quad_data[292]``  SS                        FF
-=========================  ========================  =========================
-setup to gpu_clk           -72.8 to -23.7 ps         -89.4 to -59.4 ps
-hold to gpu_clk            165.1 to 208.6 ps         137.7 to 166.8 ps
-pin capacitance            0.78 fF                   0.85 fF
-=========================  ========================  =========================
-
-So the bit must arrive by 764 ps at SS after the clock edge at TRU's pin, at
-the latest, which is later than the quad group's 713.8 ps, and hold for at
-least 209 ps, within the quad group's 259.7 ps. The other arcs in the views of
-release 1.4.1 (``make eco-views``) are those of release 1.4 within 0.4 ps,
-except the shade inputs' latest arrival at FF, 0.5 ps later (805.0 ps).
+* ``quad_data[292]``, history invalid, is read on a tile's first quad, as in
+  release 1.4.1, and ``STATUS[2]`` is ``history_invalid_seen``. A pre-pass that
+  sends 0 there sees release 1.4's behaviour. ID reads revision 0x03
+  (0x54520403 at four lanes).
+* After a reset with a first column of one tile, the first quad is held 48
+  cycles after its band, so ``quad_ready`` rises at least 48 cycles later than
+  on release 1.4. A column of two or more tiles starts as before.
+* A fill source that is always valid keeps the stream at one quad per cycle for
+  pans, zooms and motion clamped at the window's edge. The one case that still
+  slows it is given in doc/interface.rst (History fill in).
+* ``quad_data[292]`` is timed with the quad group: its arcs are among the 293
+  quad inputs of the table above.
 
 Open items
 ----------
