@@ -405,6 +405,158 @@ proc lighten_hold_buffers {round} {
     puts "ECO hold buffer: $count made smaller in round $round"
 }
 
+# Macro clock feeders away from their source
+# flow/clock_repair.tcl puts each macro's feeder on the driver of its source net, and run 27's tree put up
+# to four BUFx24 feeders on one driver, at a rail whose next strap of one net lay over a macro: static IR
+# drop read 3.49% (VSS) and 3.05% (VDD) there against the 3% limit. Each feeder moves 12 um toward its
+# load, or a third of the way when that is shorter, in the first round. Built so at the tree (trial t1),
+# the placement after the tree moved, and hold at FF fell to -0.7 ps at the fill inputs.
+proc spread_macro_feeders {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match macro_feed_* [$inst getName]]} continue
+        set load ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+            }
+        }
+        if {$load eq ""} continue
+        lassign [$inst getLocation] x y
+        lassign [$load getLocation] load_x load_y
+        set way [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$way == 0} continue
+        set share [expr {min(12.0 * $micron, $way / 3.0) / $way}]
+        $inst setLocation [expr {round($x + ($load_x - $x) * $share)}] [expr {round($y + ($load_y - $y) * $share)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "ECO macro feeders: $moved moved toward their loads"
+}
+
+# Registers at the gpu_clk ports, the scan chains' ends among them, found through the buffers and
+# inverters between them and their ports
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [$block getBTerms] {
+        if {![regexp {^(quad|fill|shade|result|drain|scan_in|scan_out)} [$port getName]]} continue
+        set queue [list [$port getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+                    set other [expr {[$port getIoType] eq "INPUT" ? [$inst findITerm Y] : [$inst findITerm A]}]
+                    if {$other ne "NULL" && $other ne $iterm && [$other getNet] ne "NULL"} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Port registers late on the tree
+# The port budgets count from the mean register arrival, and sign-off holds each port register within
+# 37.0 ps of it. On run 27 the writeback's shade port gate hung behind three delay buffers of the tree
+# builder, and the slew relays below it put 23 of its registers up to 46.4 ps after the mean at SS. While
+# a port register is more than 30 ps after the mean, the buffer that drives its clock gate alone is taken
+# out, one for each gate in each round. A first version that went on up the tree also took out the root
+# buffer.
+proc port_arrivals {} {
+    set arrivals {}
+    foreach inst [port_registers] {
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        if {$pin eq "NULL"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            dict set arrivals $inst $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc port_lateness {} {
+    set arrivals [port_arrivals]
+    if {![dict size $arrivals]} {
+        return 0.0
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+}
+
+proc pull_in_port_registers {round} {
+    set arrivals [port_arrivals]
+    if {![dict size $arrivals]} return
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set latest 0.0
+    set removed {}
+    set gates {}
+    dict for {inst arrival} $arrivals {
+        set latest [expr {max($latest, $arrival - $mean)}]
+        if {$arrival - $mean <= 30.0} continue
+        # up the clock path to the register's clock gate
+        set iterm [$inst findITerm CLK]
+        set gate ""
+        for {set level 0} {$level < 20 && $gate eq ""} {incr level} {
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} break
+            set cell [$driver getInst]
+            if {[string match ICG* [[$cell getMaster] getName]]} {
+                set gate $cell
+            } elseif {[regexp {^BUF} [[$cell getMaster] getName]]} {
+                set iterm [$cell findITerm A]
+            } else {
+                break
+            }
+        }
+        if {$gate eq "" || [$gate getName] in $gates} continue
+        lappend gates [$gate getName]
+
+        # the buffer that drives the gate alone, if there is one
+        set iterm [$gate findITerm CLK]
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} continue
+        set cell [$driver getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]] || [$cell isDoNotTouch]} continue
+        if {[llength [[$driver getNet] getITerms]] != 2} continue
+        set upstream [[$cell findITerm A] getNet]
+        if {$upstream eq "NULL"} continue
+        set output_net [$driver getNet]
+        lappend removed [$cell getName]
+        $iterm disconnect
+        $iterm connect $upstream
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output_net
+    }
+    puts [format "ECO port registers: latest %.1f ps after their mean (round %d), %d delay buffers taken out: %s" \
+        $latest $round [llength $removed] $removed]
+    if {[llength $removed]} {
+        set ::clock_tree_built 1
+        source $::env(BLOCK_SDC)
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # One round: repair on the extraction, route the touched nets again and extract once more
 proc eco_round {round} {
     set block [ord::get_db_block]
@@ -417,6 +569,10 @@ proc eco_round {round} {
         dict set before [$net getName] [pin_places $net]
     }
     global_route -start_incremental
+    if {$round == 1} {
+        spread_macro_feeders
+    }
+    pull_in_port_registers $round
     speed_up_clock_gates $round
     if {$::clock_slew_repair} {
         repair_clock_slew $round
@@ -473,9 +629,10 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
 # Routing the touched nets again takes back a few ps of what the repair gained. A round that leaves setup
-# under 3 ps or hold under the repair's 7 ps on the extraction, or a data pin over the slew limit, is followed
-# by another, up to four rounds. Run 20 stopped after one round with setup and hold met and two pins at up to
-# 129.6 ps. Sign-off's hold bar at FF is 6 ps, and this session has read hold up to 0.9 ps above sign-off.
+# under 3 ps or hold under the repair's 7 ps on the extraction, a data pin over the slew limit, or a port
+# register more than 30 ps after their mean, is followed by another, up to four rounds. Run 20 stopped
+# after one round with setup and hold met and two pins at up to 129.6 ps. Sign-off's hold bar at FF is
+# 6 ps, and this session has read hold up to 0.9 ps above sign-off.
 for {set round 1} {$round <= 4} {incr round} {
     eco_round $round
     set setup [worst_slack -max -corner slow]
@@ -484,7 +641,9 @@ for {set round 1} {$round <= 4} {incr round} {
     report_checks -path_delay max -corner slow -group_path_count 3 -format end
     report_checks -path_delay min -corner fast -group_path_count 3 -format end
     set slew_pins [report_slew "round $round"]
-    if {$setup >= 3.0 && $hold >= 7.0 && $slew_pins == 0} break
+    set lateness [port_lateness]
+    puts [format "ECO round %d: port registers up to %.1f ps after their mean" $round $lateness]
+    if {$setup >= 3.0 && $hold >= 7.0 && $slew_pins == 0 && $lateness <= 30.0} break
 }
 report_slack after
 report_slew after
