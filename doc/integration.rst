@@ -6,7 +6,7 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 27, the layout of release 1.5, read from the
+The figures are those of run 28, the layout of release 1.5, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
 another run. What changed for a neighbour since release 1.4 is under
 `Release 1.5`_. The release notes (doc/release.rst) give the verdicts of the
@@ -67,26 +67,26 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 27), with an ideal clock edge at the block's clock pin
+is read from them (run 28), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 687.4 ps at SS and must not change before 249.4 ps. The hold times
+arrive by 687.3 ps at SS and must not change before 251.0 ps. The hold times
 are large because the block's registers are clocked long after its pin (see
 `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             293 in   687.4              249.4             707.0              165.3
-``quad_ready``   1 out    579.0              393.1             356.9              242.1
-fill             513 in   792.9              241.5             796.2              164.8
-``fill_ready``   1 out    554.4              389.4             352.3              249.5
-shade            129 in   753.5              260.2             774.5              165.0
-``shade_ready``  1 out    544.3              379.3             341.9              237.1
-result           153 out  560.2              373.3             340.9              221.3
-``drain_ready``  1 in     755.8              218.7             780.6              152.8
-drain            258 out  570.6              366.7             343.8              221.6
+quad             293 in   687.3              251.0             707.6              166.1
+``quad_ready``   1 out    580.8              394.4             359.4              243.9
+fill             513 in   788.4              243.2             798.1              165.3
+``fill_ready``   1 out    556.2              390.7             354.8              251.3
+shade            129 in   752.6              237.0             776.4              152.0
+``shade_ready``  1 out    546.0              380.3             344.4              238.8
+result           153 out  560.1              372.6             341.6              221.7
+``drain_ready``  1 in     755.8              218.6             781.2              153.6
+drain            258 out  570.5              366.7             344.6              221.6
 register         41 in    9,610.9            10.2              9,817.4            17.9
 register         33 out   426.7              215.5             215.1              117.8
 ===============  =======  =================  ================  =================  ================
@@ -202,7 +202,7 @@ Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 484 flops (run 27), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
+flops. The longest holds 484 flops (run 28), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -277,7 +277,7 @@ DEF, because the hierarchy dividers in those names are not escaped.
 Release 1.5
 -----------
 
-Release 1.5 is a new layout (run 27) of RTL that holds release 1.4.1's history
+Release 1.5 is a new layout (run 28) of RTL that holds release 1.4.1's history
 invalid bit and a mended fill path. Outline, pins, pin order and the grid's M8
 and M9 straps are those of release 1.4. For a neighbour:
 

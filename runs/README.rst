@@ -38,6 +38,8 @@ run    stage reached           setup WNS  TNS       hold WNS   overflow    DRC  
 26     ECO, routed and filled  +5.2 ps    0         +0.9 ps    14 / 14     0     131,817    52,362 um2 70%  c7d1728cb13e
 m2     global route            --         --        --         23 / 17     --                               707a2447c553
 27     ECO, routed and filled  +8.5 ps    0         +7.0 ps    24 / 22     0     129,035    52,127 um2 70%  707a2447c553
+t1     ECO, routed and filled  +10.1 ps   0         -0.7 ps    27 / 26     0                                707a2447c553
+28     ECO, routed and filled  +5.7 ps    0         +5.3 ps    24 / 22     0     129,082    52,130 um2 70%  707a2447c553
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -115,8 +117,10 @@ final DEF. Run 25
 (the first fill-path change) left the macro clock feeds of the writeback's depth macros and of window bank
 1's first two strips at 73.4 and 57.3 ps of slew, run 26 took relays every 90 um on those feeds and
 sign-off read hold +0.7 ps at FF there, and run 27 (the repeat by row parity) read setup +7.8 ps at SS and
-hold +7.1 ps at FF in sign-off's slack check. Trial m2 is run 27's netlist with the grid's stacks of two
-rows from the floorplan on, judged at global route and not taken. Run 27 is the layout of release 1.5.
+hold +7.1 ps at FF in sign-off's slack check, but failed sign-off's IR drop and port register skew. Trial m2
+is run 27's netlist with the grid's stacks of two rows from the floorplan on, judged at global route and
+not taken. Trial t1 moved the macro feeders at the tree and lost hold at the fill inputs. Run 28 is run
+27's routed database with the routed ECO's new steps for both misses, and is the layout of release 1.5.
 
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
@@ -145,4 +149,5 @@ Records
 * ``recovery.rst``: where the power, the cells and the wire of release 1.2 go, and the area and power recovery.
 * ``spare_cells.rst``: the spare cells of release 1.4, their placement rule, population, distances and power.
 * ``eco.rst``: the metal-only ECO of release 1.4.1, its trials, the spares it uses and its figures.
-* ``release_1_5.rst``: runs 25 to 27, the fill path's change, the macro clock feeds and trial m2.
+* ``release_1_5.rst``: runs 25 to 28, the fill path's change, the macro clock feeds, IR drop and port
+  skew, and trials m2 and t1.
