@@ -175,25 +175,20 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-The workload's power on run 24 is 129.5 mW at TT (release 1.3.2: 128.5 mW,
-release 1.2: 175.3 mW). Run 23, with the same spares, read 128.9 mW, and its
-0.33 mW more than release 1.3.2 are the spare flops' clock pins (0.37 mW at TT
-in runs/spare_cells.rst) and the spares' leakage. Run 24's further 0.59 mW come
-from the sizing that the repair on global routes gives every cell: on the new
-routes 14,932 cells took another size or Vt than on run 23, and SLVT rose from
-12.8% to 17.2% of the cells. On run 22 the 20 macros took
-55.9 mW, 28.0 mW of which is the specification's fixed figure for each macro,
-the registers 27.6 mW and the clock network 13.8 mW.
+The workload's power on run 28 is 128.4 mW at TT (release 1.4: 129.5 mW, release 1.3.2:
+128.5 mW, release 1.2: 175.3 mW). On run 22 the 20 macros took 55.9 mW, 28.0 mW of which is
+the specification's fixed figure for each macro, the registers 27.6 mW and the clock network
+13.8 mW.
 Each macro's clock is gated by its chip enable, so a macro draws clock power
 only in the cycles that it is read or written (the specification's scan and
 clock gate section). Note that the macros' Liberty gives the clock pin's energy
 with no condition on the chip enable, so the saving against release 1.2 rests
 on the real macros' idle clock energy being near zero. The static IR limit is
 3% of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
-levels add. The block's own analysis of run 24, at 129.5 mW with a bump array
-at 50 um on its M9 straps, read 2.40% (16.8 mV) on VDD, the worst at a clock
-buffer at (75.3, 101.8 um), and 2.68% (18.8 mV) on VSS, the worst at a clock
-buffer at (96.2, 139.9 um). That leaves 0.32 points of the 3% on VSS for the
+levels add. The block's own analysis of run 28, at 128.4 mW with a bump array
+at 50 um on its M9 straps, read 2.45% (17.1 mV) on VDD and 2.86% (20.0 mV) on VSS, both
+at a level-2 clock buffer beside a macro (188.4, 94.2 um and 96.9, 82.6 um). That leaves
+0.14 points of the 3% on VSS for the
 chip's own drop up to the block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
 VSS straps stand half a pitch apart since release 1.3.1, which the chip does
 not see: its straps are M8 and M9.
@@ -297,35 +292,34 @@ and M9 straps are those of release 1.4. For a neighbour:
 Open items
 ----------
 
-The figures are of run 24 (release 1.4) unless said otherwise.
+The figures are of run 28 (release 1.5) unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
 sign-off                      the release notes (doc/release.rst) give the verdicts of the whole
-                              sign-off runs of releases 1.4 and 1.4.1. Release 1.4's slack is
-                              +7.1 ps of setup at SS, on ``fill_data[373]`` into
-                              ``u_fill/beat_data[373]``, and +6.8 ps of hold at FF. Hold
-                              inside a block has been seen to read 4 to 6 ps worse in flat
-                              timing at a top than alone, which +6.8 ps covers. Setup leaves
-                              the chip 7.1 ps at the fill inputs
-data slew                     0 pins over the 100 ps limit, worst 91.5 ps at SS
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 47.4 ps at
+                              sign-off runs of release 1.5. Its slack is +7.1 ps of setup at SS,
+                              on ``fill_data[394]`` into ``u_fill/beat_data[394]``, and +5.3 ps
+                              of hold at FF, on ``fill_data[405]``. Hold inside a block has been
+                              seen to read 4 to 6 ps worse in flat timing at a top than alone,
+                              which +5.3 ps may not cover at the fill inputs: the chip should
+                              time them flat. Setup leaves the chip 7.1 ps at the fill inputs
+data slew                     0 pins over the 100 ps limit, worst 95.0 ps at SS
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 49.5 ps at
                               SS, and every upper net on M6 and M7 (our clock-tree check, on
                               sign-off's extraction)
-global route                  11 tracks over at the first route and 10 after the repairs on
-                              the global routes, both under release 1.2's 13 and 12
-                              (runs/congestion.rst). The router finishes with no fault (see
-                              signoff/pending)
-IR drop                       2.68% (VSS) and 2.40% (VDD) of 3% used by the block, which
-                              leaves 0.32 points for the chip
-timing views                  within 4.76 ps of the block at 60 ports, on the pessimistic side
+global route                  24 tracks over at the first route and 22 after the repairs on
+                              the global routes (run 24: 11 and 10), runs/release_1_5.rst. The
+                              router finishes with no fault (see signoff/pending)
+IR drop                       2.86% (VSS) and 2.45% (VDD) of 3% used by the block, which
+                              leaves 0.14 points for the chip on VSS
+timing views                  within 4.59 ps of the block at 60 ports, on the pessimistic side
 input hold, ideal edges       with the constraints of the timing views, whose inputs have no
-                              driving cell and so ideal transitions, hold reads -1.2 ps at SS
-                              and +1.0 ps at FF (sign-off's constraints, with a BUFx4 driving
-                              each input, read at least +12.3 ps at SS and +6.8 ps at FF). A
-                              chip that drives the shade or fill inputs with edges sharper than
-                              a BUFx4's must time its own hold there
+                              driving cell and so ideal transitions, hold reads +8.9 ps at SS
+                              and -0.2 ps at FF (sign-off's constraints, with a BUFx4 driving
+                              each input, read at least +14.9 ps at SS and +5.3 ps at FF). A
+                              chip that drives the fill inputs with edges sharper than a
+                              BUFx4's must time its own hold there
 shift mode                    no timing view, the chip times shift from the netlist and SPEF
 SRAM layouts                  empty cells in the GDS
 ============================  ==================================================================

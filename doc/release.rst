@@ -1,6 +1,54 @@
 TRU releases
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 of TRU is commit {release_commit}. It takes release 1.4.1's history invalid
+bit (``quad_data[292]``, ``STATUS[2]``) into the RTL, mends the fill path so that a fill
+source that is always valid keeps one quad per cycle, and gives ID revision 0x03. Its
+layout is run 28: run 27, made from synthesis on the new RTL, with a routed ECO that
+moves the macro clock feeders off their source driver and takes out the delay buffers
+above the shade port gate (runs/release_1_5.rst). The metal-only ECO level of release
+1.4.1 is retired, and releases 1.4 and 1.4.1 stand at commit 77b5a76.
+
+The fill path has three changes (doc/spec.rst, History window and Admission). A quad that
+keeps the last quad's origin column and one row parity's row repeats that half of the
+window read, which leaves its strip to the fill. The fill may run 8 rows past
+``rows_written``. The first quad of a one-tile first column after a reset waits 48 cycles
+after its band. The bench's new ``fill_rate`` run holds ``quad_ready`` high after the first
+quad for pans beyond the reach, zooms, per-tile pans, one-tile first columns and origins on
+a strip's edge. One field still slows the stream, which doc/interface.rst states: origins
+that change on every quad within one strip, at 156.9 cycles a tile.
+
+Sign-off of 1.5
+~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the work build of run 28 and wrote
+``runs/signoff.csv``::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+{clean_text}
+
+====================================  ============================================
+check                                 release 1.5 (run 28)
+====================================  ============================================
+clock tree slew and layers            PASS, worst tree pin 49.5 ps at SS, 977
+                                      upper nets all on M6 and M7
+aged timing                           PASS, flop to flop +27.3 ps at SS
+Vt mix                                PASS, SLVT 17.6% of 129,082 cells
+scan shift                            PASS, 60 chains, longest 484 flops
+reset simulation                      PASS on the RTL and the netlist
+====================================  ============================================
+
+Open on this release: the global-route overflow (24 and 22 tracks) is not zero, and is
+above run 24's 11 and 10. Hold at FF is +5.3 ps at the fill inputs, under the block's
++6 ps bar. The logic cells (129,082) stay above 115,000. The one motion field above runs
+at 156.9 cycles a tile. With the timing views' own constraints input hold reads +8.9 ps
+at SS and -0.2 ps at FF, which the integration notes give the chip. Runs 25 and 26, and
+run 27 alone, were candidates on the way (runs/release_1_5.rst).
+
 Releases 1.4 and 1.4.1
 ----------------------
 

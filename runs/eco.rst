@@ -1,6 +1,9 @@
 Metal-only ECO of release 1.4.1
 ===============================
 
+This is the record of release 1.4.1 at commit 77b5a76. Its change script, patches and metal-only sessions
+(and ``scripts/net_function.py``) were retired with release 1.5, whose RTL holds the change.
+
 Release 1.4.1 adds the history invalid bit (``quad_data[292]``), ``STATUS.history_invalid_seen`` and the ID
 revision 0x02 to release 1.4 in the metal and via layers alone. The change is ``eco/history_invalid.tcl``
 on release 1.4's final database (run 24), run by ``make eco-layout``:

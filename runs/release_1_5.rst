@@ -74,4 +74,51 @@ of two rows from the floorplan on (as trial m1 of ``congestion.rst``), read 23 a
 That was not enough to take it, because m1 had cost hold at the fill inputs. The row in
 ``signoff/pending`` stays, with run 27's figures.
 
-Not done: the overflow was not worked on beyond trial m2, and no power recovery was tried.
+Run 27's whole sign-off run failed two checks::
+
+    fail drop/VDD: 3.0471 % (at most 3), 21.3 mV at clkbuf_2_1__f_gpu_clk (188.46, 94.23)
+    fail drop/VSS: 3.487 % (at most 3), 24.4 mV at clkbuf_2_0__f_gpu_clk (96.984, 82.62)
+    fail port_skew/func/SS/gpu_clk: 0.046432 ns (at most 0.037035), u_writeback/port_data[42]$_DFF_P_/CLK
+         at 0.3571, mean 0.3107; 23 of 1474 port registers over
+
+Both drops sat at a level-2 tree buffer on which ``flow/clock_repair.tcl`` had also put two and four
+BUFx24 macro feeders (each feeder stands at the driver of its source net), at the end of a rail whose next
+strap of one net lies over a macro: the VSS straps near the first spot stand at x = 90.18 and 100.98 um,
+and the macro starts at 98.66 um. The late port registers are the writeback's shade port registers. The
+tree builder hung their clock gate behind three single-load delay buffers at (11, 157) um, and the routed
+ECO's two slew relays below the gate, on a subtree that runs 127 um along the west edge, added the rest.
+
+Both are mended in the routed ECO (``flow/eco.tcl``), so that run 27's layout up to the detailed route
+stays. In the first round each macro feeder moves 12 um toward its load. While a port register (the stream
+ports and the scan chains' ends) stands more than 30 ps after their mean, the buffer that drives its clock
+gate alone is taken out, one for each gate in a round. An estimate of our own (the layout tool's power grid
+analysis on sign-off's instance powers, not a sign-off figure) read the VSS spot at 26.6 mV on run 27 and
+20.1 mV after the move. Trial t1 moved the feeders at the tree instead, in ``flow/clock_repair.tcl``. The
+placement after the tree then moved, and the routed ECO ended with hold at FF at -0.7 ps at the fill
+inputs, so it was not taken. A first version of the port rule went on up the tree and also took out the
+root buffer.
+
+Run 28 is run 27 with that ECO. Two delay buffers came out (``clkbuf_leaf_29_gpu_clk`` and
+``clkbuf_6_1__f_gpu_clk``), and the latest port register went from 51.3 to 23.8 ps after the mean in the
+ECO's reading. The ECO ended at setup +5.7 ps and hold +5.3 ps on its extraction, both at the fill inputs
+(``u_fill/beat_data``), against +8.5 and +7.0 on run 27: the feeders now stand beside the fill's data
+buffers near (95, 82) um, whose legalization moved. The whole sign-off run on run 28 ended::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +7.1 ps at SS (``fill_data[394]``), hold +5.3 ps at FF (``fill_data[405]``), static IR drop
+2.45% on VDD and 2.86% on VSS, and the port registers within 25.6 ps of their mean at SS (37.0 allowed).
+
+==============================  =====================  =====================
+figure                          run 27                 run 28
+==============================  =====================  =====================
+setup at SS                     +7.8 ps                +7.1 ps
+hold at FF                      +7.1 ps                +5.3 ps
+IR drop VDD / VSS               3.05% / 3.49% (fail)   2.45% / 2.86%
+port register skew at SS        46.4 ps (fail)         25.6 ps
+power at the workload, TT       128.4 mW               128.4 mW
+logic cells                     129,035                129,082
+==============================  =====================  =====================
+
+Not done: the overflow was not worked on beyond trial m2, no power recovery was tried, and the fill
+inputs' hold at FF was not brought back over the block's +6 ps bar.

@@ -1,5 +1,21 @@
-Whole sign-off of runs 24, 23, 22, 21, 20, 18, 15 and 14
-========================================================
+Whole sign-off of runs 28, 27, 24, 23, 22, 21, 20, 18, 15 and 14
+================================================================
+
+Runs 27 and 28 (release 1.5)
+----------------------------
+
+Run 27, release 1.5's RTL from synthesis, went through the whole sign-off of ``signoff/tru.toml`` at
+``-j 6`` with ``--record`` and failed two checks (release_1_5.rst)::
+
+    SIGNOFF FAIL tru (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 28, run 27 with the routed ECO's feeder move and port register rule, went through the same run, which
+wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=128.42 period_ns=0.7407 setup_slack_ns=0.007066 hold_slack_ns=0.00532 ...
+
+{clean_text}
 
 Run 24 (releases 1.4 and 1.4.1)
 -------------------------------
