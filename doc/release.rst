@@ -4,7 +4,7 @@ TRU releases
 Release 1.5
 -----------
 
-Release 1.5 of TRU is commit {release_commit}. It takes release 1.4.1's history invalid
+Release 1.5 of TRU is commit fe9766b. It takes release 1.4.1's history invalid
 bit (``quad_data[292]``, ``STATUS[2]``) into the RTL, mends the fill path so that a fill
 source that is always valid keeps one quad per cycle, and gives ID revision 0x03. Its
 layout is run 28: run 27, made from synthesis on the new RTL, with a routed ECO that
@@ -29,7 +29,15 @@ The sign-off command ran whole with ``--record`` on the work build of run 28 and
 
     SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-{clean_text}
+``make signoff`` then ran from a clean clone of commit fe9766b, the release commit, with an empty build
+folder. It rebuilt run 28, whose final DEF equals the work build's byte for byte, and ended::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check against the committed ``runs/signoff.csv`` included. Our own checks passed, and the
+whole run ended without an error after 67 minutes (19:28 to 20:36). CI passed on a clean clone of fe9766b
+with an empty HOME, in 20.7 minutes, beside that run. The commits after fe9766b change documents, run
+records and the layout picture, and remove a script that no target uses.
 
 ====================================  ============================================
 check                                 release 1.5 (run 28)

@@ -15,7 +15,15 @@ wrote ``runs/signoff.csv``::
     SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: ... power_mw=128.42 period_ns=0.7407 setup_slack_ns=0.007066 hold_slack_ns=0.00532 ...
 
-{clean_text}
+``make signoff`` then ran from a clean clone of commit fe9766b, the release commit, with an empty build
+folder. It rebuilt run 28, whose final DEF equals the work build's byte for byte, and ended::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check against the committed ``runs/signoff.csv`` included. Our own checks passed, and the
+whole run ended without an error after 67 minutes (19:28 to 20:36). CI passed on a clean clone of fe9766b
+with an empty HOME, in 20.7 minutes, beside that run. The commits after fe9766b change documents, run
+records and the layout picture, and remove a script that no target uses.
 
 Run 24 (releases 1.4 and 1.4.1)
 -------------------------------
