@@ -198,3 +198,41 @@ against the requirements and the plan by a reviewer who had no part in it.
      - low
      - The plan states the buffer as the bound. The pan list of the bench still runs at full rate over 40 tiles.
      - bench ``fill_rate``
+
+Strips that turn with the row pair, release 1.6
+-----------------------------------------------
+
+With fixed column strips an always-valid fill still stalled the quad stream
+when every read stayed on one column of the window: motion beyond the reach
+with the origin row changing on every quad (about 162 cycles a tile), and
+origins that change on every quad within one column (137 to 157). The plan's
+fix turns each strip's column by one with every row pair. It was read against
+the requirements and the plan by a reviewer who had no part in it, with a cycle
+model built from the plan's rules alone. Read and fill addresses agreed in every
+case tried, and the model ran both fields above, random origins anywhere in
+range, and 646 pans, zooms, rotations and shears at 128 cycles a tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The exception was stated as an origin column that follows the turn, but other fields keep one row parity's strip busy too. With origins alternating between columns 8 and 10 and origin rows 1 and 2, the even footprint row is row 2 on every quad, with different words. With origin column 7 the footprint crosses a column boundary, and one strip of a parity is read by one bank or the other in every cycle. An unchanged word read again with another origin column (7 and 8) is not repeated.
+     - medium
+     - The exception is stated for each write slot: a beat waits while either bank of its row parity reads its strip, and a field slows the stream when it keeps one parity's strip busy in almost every cycle for longer than the buffer covers. A repeat and a write for each bank alone were not taken: no fixed placement removes the class, and the write choice would double.
+     - bench ``fill_rate`` cases 8 to 8d, measured at four lanes and held to full rate at two
+   * - T2
+     - The single figure of about 159 cycles a tile did not follow for the class. A field across a column boundary blocks half the beats, and columns of one or two tiles lose more, because the last tile's need hides no lost fill cycle.
+     - low
+     - The interface gives the bench's measured range and names the cases.
+     - bench ``fill_rate`` cases 8 to 8d
+   * - T3
+     - The direction was not stated: the column must move left as the rows move down to hold one strip. Moved the other way, the strip moves by two and the rate is full.
+     - low
+     - Stated in the plan.
+     - document only

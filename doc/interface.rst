@@ -151,15 +151,20 @@ footprints can reach has arrived. In steady state the stream runs about one
 band ahead of the quads, and TRU lowers ``fill_ready`` while the next beat's
 ring row is still in use (see the plan, History window).
 
-A fill source that is always valid never reduces throughput, with one
-exception. Each macro has one port, so a fill beat waits while its strip is
-read. When the footprint's origin column changes on every quad and the
-footprints keep one strip in use in almost every cycle of a tile (all in that
-strip, or on its edge), that strip's beats are written only while
-``quad_ready`` is low, and at four lanes the stream runs at about 157 cycles a
-tile (at two lanes the reads leave every other cycle free). Pans, zooms and
-motion clamped at the window's edge repeat footprints or spread them over the
-strips, and keep the full rate.
+A fill source that is always valid keeps the full rate, with one exception.
+Each macro has one port and takes one eighth of the fill's words, so a fill
+beat waits while either bank of its row parity reads its strip. The window's
+strips turn with the row pair (see the plan, History window), so pans, zooms,
+motion clamped at the window's edge and footprints that move from quad to quad
+within one column spread their reads over the strips in time. A field still
+slows the stream at four lanes if it keeps one row parity's strip busy in almost
+every cycle, each read a different word. That happens when a parity's
+footprint row stays in one row pair while the footprint stays in one 16-pixel
+column or on one column boundary, or moves down one row pair for each strip
+(16 pixels) that the footprint moves left. The bench's fields of that kind run
+at 150 to 188 cycles a tile in columns of 8 tiles, and at 176 in columns of one
+tile, where each column's first quad waits for its band. At two lanes the reads
+leave every other cycle free, and every field keeps the full rate.
 
 Shaded-quad return in (west)
 ----------------------------
@@ -246,7 +251,7 @@ index  name              access  reset       fields
 6      STATUS            R/W1C   0x00000002  [0] sequence_error, sticky, write 1 to clear; [1] idle (read only); [2] history_invalid_seen, sticky, write 1 to clear (release 1.4.1)
 7      TILE_COUNT        R       0           [31:0] tiles whose last result has left, wraps
 8      RESHADE_COUNT     R       0           [31:0] reshaded pixels, wraps
-9      ID                R       0x54520n03  n = LANES; [7:0] revision: 0x01 in release 1.4, 0x02 in release 1.4.1 and 0x03 in release 1.5
+9      ID                R       0x54520n04  n = LANES; [7:0] revision: 0x01 in release 1.4, 0x02 in release 1.4.1, 0x03 in release 1.5 and 0x04 in release 1.6
 =====  ================  ======  ==========  ===============================================
 
 Unused bits read 0. ``reg_rdata`` is 0 after a write. ``TILE_COUNT``,

@@ -107,10 +107,20 @@ History window
 --------------
 
 The window is 64 x 64 pixels, 32 x 32 quads, held in 16 fakeram7_64x256 macros
-behind ``sram_64x256``. They form four column strips of 16 pixels (8 quads) by
-four quad-parity banks. Window quad column ``X`` lies in strip ``X / 8``, and
-quad ``(X, r)`` lies in bank ``(X mod 2, r mod 2)`` at address
-``4 (r / 2) + (X mod 8) / 2``. A word is one quad (four records).
+behind ``sram_64x256``. They form four strips by four quad-parity banks. A
+strip holds one column of 16 pixels (8 quads) in each row pair, and the column
+turns by one strip from one row pair to the next. Quad ``(X, r)`` lies in bank
+``(X mod 2, r mod 2)`` of strip ``(X / 8 + r / 2) mod 4``, at address
+``4 (r / 2) + (X mod 8) / 2``, where ``r`` is the quad's ring row (below). A
+word is one quad (four records). For example, window quad columns 8 to 15 lie
+in strip 1 in ring rows 0 and 1, in strip 2 in rows 2 and 3, and in strip 0 in
+rows 6 and 7.
+
+The turn is there for the fill. A read that stays on one column of the window
+moves to the next strip whenever its rows move by a row pair, so reads on one
+column, such as those of motion beyond the reach or of footprints that move
+within 16 pixels from quad to quad, hold back that column's fill beats only
+while their rows stay in one row pair.
 
 Vertically the window is a ring of 32 quad rows. We number quad rows globally
 from reset: tile ``G`` (counted from reset over all columns) owns global quad
@@ -119,8 +129,10 @@ rows ``8 G`` to ``8 G + 7``, and global row ``R`` lives in ring row
 from ``8 G + qy - 8`` to ``8 G + qy + 8``.
 
 The 2 x 2 footprint needs one word from each bank, so every quad reads four
-macros, from one strip or two neighbouring ones. The two even banks read one
-footprint row and the two odd banks the other. When a quad has the origin
+macros. The two even banks read one footprint row and the two odd banks the
+other, each from one strip, or from two neighbouring ones when the footprint
+crosses a column boundary. The strips of the two rows differ by one when the
+rows lie in different row pairs. When a quad has the origin
 column of the quad before it, in the same tile, and the same row in one row
 parity, it repeats that half of the read: the front end marks it at stage 2,
 and the window leaves those two macros idle and keeps the words captured for
@@ -135,8 +147,8 @@ crossbar puts the 16 records back in footprint order as it picks the taps.
 
 Fill order and the ring. Fill beat ``m`` since reset (counting only beats
 taken) belongs to global row ``m / 16`` and pair ``j = m mod 16``, so it goes
-to strip ``j / 4`` at address ``4 (R mod 32 / 2) + j mod 4`` in the two banks of
-row parity ``R mod 2``. ``rows_written`` counts the global rows whose 16 beats
+to strip ``(j / 4 + R / 2) mod 4`` at address ``4 (R mod 32 / 2) + j mod 4`` in
+the two banks of row parity ``R mod 2``. ``rows_written`` counts the global rows whose 16 beats
 have all been written into the macros.
 
 Release. ``rows_released`` counts the global rows that no admitted or later
@@ -166,7 +178,8 @@ at 131 cycles a tile. A column of one tile needs only its own band, so the
 48-cycle hold gives the lead without asking the fill source for a second band
 before the first quad. Without the hold, the bench's static scene in columns
 of one tile waited 21 cycles before tile 1 and 13 before tile 2. Later column
-changes need no such wait.
+changes need no such wait, except under the fields that the Fill sequencer
+part below names, which hold back a band's beats.
 
 ``COLUMN_TILES`` is sampled at a column's first quad, and that quad also waits
 one cycle when the register changes just then, so the height used for admission
@@ -207,22 +220,33 @@ advances by one row in each cycle in which the counter of row
 advances. A beat is taken only when its row is less than 8 rows past
 ``rows_written``.
 
-With a static scene the reads sit in strip 1 for blocks 0, 1, 4 and 5 and in
-strip 2 for the others, 32 cycles at a time, so strip 1's beats wait up to 32
-cycles. A beat held back by a read is caught up only while ``quad_ready`` is
-low, because at full rate the fill brings exactly one beat per quad. Three rules
-keep it from coming to that. A repeated half read leaves its strip free, which
-matters where the reads would otherwise stay on one strip for whole tiles
-(motion beyond the reach, where every origin clamps to one edge, or a 2x zoom,
-where neighbouring quads share their footprint). The 8-row bound on
-``rows_written`` lets the fill go on while one strip's beats wait, as they do
-across a tile boundary where the pan changes and one strip is read with few
-gaps for about 70 cycles. The bound is then the buffer, whose 16 entries hold
-one strip's beats of about 64 cycles. The first quad's lead after a reset is
-described under Admission. One case is left. When the origin column changes on
-every quad and the reads keep one strip's macros busy in almost every cycle of
-a tile, that strip's beats wait for stalls, and a tile takes about 157 cycles
-(the bench's case with origins alternating between columns 8 and 10).
+A beat held back by a read is caught up only while ``quad_ready`` is low,
+because at full rate the fill brings exactly one beat per quad, so the reads
+must leave each strip free often enough. With a static scene the even banks of
+block 0 read strips 1, 2, 2 and 3 for quad rows 0 to 3, four quads each, and
+the odd banks strips 1, 1, 2 and 2, so a strip is read for about 8 cycles at a
+time. Reads that stay on one column of the window, such as those of motion
+beyond the reach, where every origin clamps to one edge, or of footprints that
+move within 16 pixels from quad to quad, turn through the strips in the same
+way. A repeated half read leaves its strip free as well, which matters where
+the rows stay too (a 2x zoom, where neighbouring quads share their footprint).
+The 8-row bound on ``rows_written`` lets the fill go on while one strip's
+beats wait, and the bound is then the buffer, whose 16 entries hold one
+strip's beats of about 64 cycles. The first quad's lead after a reset is
+described under Admission.
+
+Every macro takes one eighth of the fill's words, and a beat waits while
+either bank of its row parity reads its strip. So a field that keeps one
+parity's strip busy in almost every cycle, each read a different word, for
+longer than the buffer covers, still slows the stream. With the turning strips
+that needs a parity's footprint row to stay in one row pair while its
+footprint stays in one 16-pixel column or on one column boundary, or to move
+down one row pair for each strip that the column moves left. Moved the other
+way, the strip moves by two. A word read again with another origin column is
+not repeated (origins 7 and 8 read window column 8 for both). The bench
+measures four such fields at four lanes, its ``fill_rate`` cases 8 to 8d. At
+two lanes the reads leave every other cycle free, and every field keeps the
+full rate.
 
 Tile columns
 ------------

@@ -65,9 +65,10 @@ module fill_sequencer (
         .gated_clk(beat_clk)
     );
 
+    // The strip of a pair turns by one with every row pair, so a beat's place is {strip, word}.
     always @(posedge beat_clk) begin
         beat_ring_row <= next_row[4:0];
-        beat_pair <= next_pair;
+        beat_pair <= {next_pair[3:2] + next_row[2:1], next_pair[1:0]};
         beat_data <= fill_data;
     end
 
@@ -233,7 +234,7 @@ module fill_sequencer (
     end
 
     // place and data of the chosen entries
-    // Place is {ring row, pair}: strip = pair[3:2], address = {ring row[4:1], pair[1:0]}.
+    // Place is {ring row, strip, word}, and the address is {ring row[4:1], word}.
     reg [8:0]   even_place;
     reg [8:0]   odd_place;
     reg [511:0] even_data;

@@ -449,6 +449,27 @@ module reproject #(
     assign strips_read_d[2] = !origin_x_far & ($signed(origin_motion_near) >= $signed(limit_15)) & ($signed(origin_motion_near) < $signed(limit_24));
     assign strips_read_d[3] = origin_x_far ? !origin_motion_x[10] : ($signed(origin_motion_near) >= $signed(limit_23));
 
+    // strips per row parity
+    // The strip of a column turns by one with every row pair, so each parity's strips are the column strips
+    // turned by bits [2:1] of its row. The odd banks read row origin_y | 1 and the even banks row
+    // (origin_y + 1) & ~1, and the ring offset of the tile is a multiple of 8, so those bits come from the
+    // origin alone.
+    function [3:0] turn_strips;
+        input [3:0] strips;
+        input [1:0] turn;
+        begin
+            case (turn)
+                2'd0: turn_strips = strips;
+                2'd1: turn_strips = {strips[2:0], strips[3]};
+                2'd2: turn_strips = {strips[1:0], strips[3:2]};
+                default: turn_strips = {strips[0], strips[3:1]};
+            endcase
+        end
+    endfunction
+
+    wire [3:0] even_strips_d = turn_strips(strips_read_d, origin_y_next_d[2:1]);
+    wire [3:0] odd_strips_d = turn_strips(strips_read_d, origin_y_d[2:1]);
+
     reg          sample_valid;
     reg  [47:0]  sample_x;
     reg  [55:0]  sample_y;
@@ -507,12 +528,10 @@ module reproject #(
             sample_valid <= input_valid;
             sample_seen <= sample_seen | input_valid;
             sample_repeat <= {2{input_valid}} & repeat_d;
-            strips_read <= {{4{input_valid & !repeat_d[1]}} & strips_read_d, {4{input_valid & !repeat_d[0]}} & strips_read_d};
+            strips_read <= {{4{input_valid & !repeat_d[1]}} & odd_strips_d, {4{input_valid & !repeat_d[0]}} & even_strips_d};
         end
     end
 
-    // Every read uses all four banks, so both row parities see the same strips. Each parity has its own
-    // copy, to halve the load on the fill sequencer's write choice.
     assign read_busy = strips_read;
 
     // stage 3: footprint and virtual band checks per pixel
@@ -571,9 +590,17 @@ module reproject #(
     assign row_pair[2] = ring_row[4:1];
     assign row_pair[3] = ring_row[4:1];
 
+    // Banks 0 and 1 read the even row and banks 2 and 3 the odd row, whose strips are turned by its row pair.
+    wire [1:0] row_turn [0:3];
+
+    assign row_turn[0] = origin_y_following[2:1];
+    assign row_turn[1] = origin_y_following[2:1];
+    assign row_turn[2] = origin_y[2:1];
+    assign row_turn[3] = origin_y[2:1];
+
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            assign strip_d[2*b +: 2] = column_pair[b][3:2];
+            assign strip_d[2*b +: 2] = column_pair[b][3:2] + row_turn[b];
             assign addr_d[6*b +: 6] = {row_pair[b], column_pair[b][1:0]};
         end
     endgenerate

@@ -14,6 +14,12 @@ module tru_tb;
   localparam int SCENE_ZOOM         = 8;
   localparam int SCENE_STRIP        = 9;
   localparam int SCENE_STRIP_EDGE   = 10;
+  localparam int SCENE_STRIP_RANDOM = 11;
+  localparam int SCENE_FAR_PAN      = 12;
+  localparam int SCENE_FAR_PAN_RANDOM = 13;
+  localparam int SCENE_STRIP_TURN   = 14;
+  localparam int SCENE_FIXED_ROW    = 15;
+  localparam int SCENE_COLUMN_CROSS = 16;
 
   localparam int FAULT_NONE         = 0;
   localparam int FAULT_EXTRA_FIRST  = 1;
@@ -48,6 +54,7 @@ module tru_tb;
     int motion_y;
     int centre_x;
     int centre_y;
+    int strip;
   } tile_plan_t;
 
   typedef struct packed {
@@ -297,6 +304,7 @@ module tru_tb;
       entry.motion_y = 0;
       entry.centre_x = 0;
       entry.centre_y = 0;
+      entry.strip = 0;
       plan.push_back(entry);
     end
   endfunction
@@ -391,6 +399,10 @@ module tru_tb;
     int edge_case;
     int target;
     int which;
+    bit [63:0] hash;
+    bit origin_planned;
+    int origin_column;
+    int origin_row;
 
     tile_number = int'(number / 128);
     tile = plan[tile_number];
@@ -401,6 +413,7 @@ module tru_tb;
 
     base_x = 0;
     base_y = 0;
+    origin_planned = 0;
     case (tile.scene)
       SCENE_PAN: begin
         base_x = -12 * 16;
@@ -427,15 +440,57 @@ module tru_tb;
         base_x = tile.motion_x;
         base_y = tile.motion_y;
       end
-      // footprint origin column 8 on even quads and 10 on odd ones, so one strip that moves on every quad
+      // footprint origin column 8 on even quads and 10 on odd ones
       SCENE_STRIP: base_x = 32 * (2 * (index % 2) - quad_column(index));
-      // footprint origin column 15 on every quad, across strips 1 and 2, and the origin row one lower on alternate quads
+      // footprint origin column 15 on every quad, across quad columns 15 and 16, and the origin row one lower on alternate quads
       SCENE_STRIP_EDGE: begin
         base_x = 16 * (14 - 2 * quad_column(index));
         base_y = 32 * ((quad_column(index) + quad_row(index)) % 2);
       end
+      // The motions below come from a hash of the tile and quad numbers, so they do not move with the run's seed.
+      // origin column drawn per quad, with the footprint kept within one 16-pixel column
+      SCENE_STRIP_RANDOM: begin
+        hash = mix(64'h5354_5249_5052_414E + {16'(tile.strip), 32'(tile_number), 16'(index)});
+        base_x = 16 * (2 * (8 * tile.strip + int'(hash[15:0] % 7)) - 16 - 2 * quad_column(index));
+      end
+      // pan beyond the reach, and the origin row 4 quad rows up on even quads and 4 down on odd ones
+      SCENE_FAR_PAN: begin
+        base_x = tile.motion_x;
+        base_y = (index % 2) ? 128 : -128;
+      end
+      // pan beyond the reach, and 7 to 8 pixels up on even quads and down on odd ones
+      SCENE_FAR_PAN_RANDOM: begin
+        hash = mix(64'h4641_5250_414E_5259 + {32'(tile_number), 32'(index)});
+        base_x = tile.motion_x;
+        base_y = (index % 2) ? 112 + int'(hash[15:0] % 17) : -112 - int'(hash[15:0] % 17);
+      end
+      // The origin row is the even row of the quad's row pair, and the origin column moves 16 pixels left, modulo
+      // the window's width, for every row pair down, so every read lands in one strip of the turned window. Two
+      // origin columns alternate in each row pair so that consecutive reads take different words.
+      SCENE_STRIP_TURN: begin
+        origin_planned = 1;
+        origin_row = quad_row(index) - quad_row(index) % 2;
+        origin_column = 8 * ((tile.strip - origin_row / 2 + 4) % 4) + 2 * (index % 2);
+      end
+      // Origin (8, 1) on even quads and (10, 2) on odd ones. The even banks read footprint row 2 in strip 2 on
+      // every quad, a different word each time.
+      SCENE_FIXED_ROW: begin
+        origin_planned = 1;
+        origin_column = 8 + 2 * (index % 2);
+        origin_row = 1 + index % 2;
+      end
+      // origins (23, 0), (15, 2) and (7, 4) in turn, each footprint across a column boundary
+      SCENE_COLUMN_CROSS: begin
+        origin_planned = 1;
+        origin_column = 23 - 8 * (index % 3);
+        origin_row = 2 * (index % 3);
+      end
       default: ;
     endcase
+    if (origin_planned) begin
+      base_x = 16 * (2 * origin_column - 16 - 2 * quad_column(index));
+      base_y = 32 * (origin_row - quad_row(index));
+    end
     for (int k = 0; k < 4; k++) begin
       motion[k][0] = base_x;
       motion[k][1] = base_y;
@@ -456,6 +511,22 @@ module tru_tb;
 
     // what the history gives each pixel
     position = footprint(index, quad, first_of_column, last_of_column);
+
+    // planned origin and history geometry on every pixel
+    if (origin_planned) begin
+      if ((position[0].tx0 >>> 1) != origin_column || (position[0].ty0 >>> 1) != origin_row)
+        fail($sformatf("fill_rate %s: tile %0d quad %0d has origin (%0d, %0d), planned (%0d, %0d)", scenario, tile_number, index,
+                       position[0].tx0 >>> 1, position[0].ty0 >>> 1, origin_column, origin_row));
+      for (int k = 0; k < 4; k++)
+        if (!position[k].geometry || position[k].virtual_row)
+          fail($sformatf("fill_rate %s: tile %0d quad %0d pixel %0d without history geometry", scenario, tile_number, index, k));
+    end
+    if (tile.scene == SCENE_STRIP_TURN) begin
+      int ring_row;
+      ring_row = (8 * tile_number + (position[0].ty0 >>> 1)) % 32;
+      if ((position[0].ty0 >>> 1) % 2 != 0 || ((position[0].tx0 >>> 1) / 8 + ring_row / 2) % 4 != tile.strip)
+        fail($sformatf("fill_rate %s: tile %0d quad %0d reads outside strip %0d", scenario, tile_number, index, tile.strip));
+    end
     settings = (index == 0) ? model.live_config() : model.tile_config;
     if (index == 0) settings.history_invalid = tile.invalid_quads == INVALID_FIRST || tile.invalid_quads == INVALID_ALL;
     pixels_with_history = 0;
@@ -495,7 +566,8 @@ module tru_tb;
 
     // scene policy
     case (tile.scene)
-      SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN, SCENE_FIXED, SCENE_ZOOM, SCENE_STRIP, SCENE_STRIP_EDGE: begin
+      SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN, SCENE_FIXED, SCENE_ZOOM, SCENE_STRIP, SCENE_STRIP_EDGE,
+      SCENE_STRIP_RANDOM, SCENE_FAR_PAN, SCENE_FAR_PAN_RANDOM, SCENE_STRIP_TURN, SCENE_FIXED_ROW, SCENE_COLUMN_CROSS: begin
         int depth_percent;
         int color_percent;
         int clamp_percent;
@@ -668,8 +740,8 @@ module tru_tb;
     bit ok;
     value = op.rdata;
     if (op.identify) begin
-      if (value[31:12] !== 20'h54520 || value[7:0] !== 8'h03 || (value[11:8] !== 4'd2 && value[11:8] !== 4'd4))
-        fail($sformatf("ID register read 0x%08h, expected 0x54520203 or 0x54520403", value));
+      if (value[31:12] !== 20'h54520 || value[7:0] !== 8'h04 || (value[11:8] !== 4'd2 && value[11:8] !== 4'd4))
+        fail($sformatf("ID register read 0x%08h, expected 0x54520204 or 0x54520404", value));
       else
         model.lanes = int'(value[11:8]);
       return;
@@ -1760,9 +1832,9 @@ module tru_tb;
     traffic(0, 0, 0, 0, latency_low_bound, latency_high_bound);
   endtask
 
-  // A scenario that loses throughput is counted and the run goes on, so that every scenario reports. One
-  // that the interface lists as slower reports its waits and leaves the rate check to its caller.
-  task automatic finish_scenario(output real cycles, input bit exception = 0);
+  // A scenario that loses throughput is counted and the run goes on, so that every scenario reports. One that
+  // is only measured reports its waits, and every other check stays.
+  task automatic finish_scenario(output real cycles, input bit measure_only = 0);
     string what;
     longint last_quad;
     int next;
@@ -1792,15 +1864,16 @@ module tru_tb;
         fail($sformatf("fill_rate %s: quad_valid low before tile %0d quad %0d", what, q / 128, q % 128));
       if (low == 0) continue;
       if (waits == 0) first_wait = $sformatf("%0d cycles before tile %0d quad %0d", low, q / 128, q % 128);
-      if (waits < 64 && !exception)
+      if (waits < 64 && !measure_only)
         $display("fill_rate %s: quad_ready low %0d cycles before tile %0d quad %0d (tile %0d of its column)",
                  what, low, q / 128, q % 128, plan[q / 128].tile_in_column);
       waits++;
       low_total += low;
     end
-    if (waits > 64 && !exception) $display("fill_rate %s: %0d more waits", what, waits - 64);
-    if (exception) begin
-      $display("fill_rate %s: quad_ready low %0d cycles in %0d waits", what, low_total, waits);
+    if (waits > 64 && !measure_only) $display("fill_rate %s: %0d more waits", what, waits - 64);
+    if (measure_only) begin
+      $display("fill_rate %s: measured only, quad_ready low %0d cycles in %0d waits, %s cycles per tile",
+               what, low_total, waits, format_cycles(cycles));
       final_checks();
       return;
     end
@@ -1820,10 +1893,12 @@ module tru_tb;
     int steps [34][2];
     int scenes [3];
     string names [3];
+    int strips [2];
+    int far_pans [3];
     real cycles;
     real worst;
     check_id();
-    watchdog_limit = 150000;
+    watchdog_limit = 200000;
 
     // case 1: steady pans beyond the 16 pixels of reach
     pans = '{'{640, 0}, '{-640, 0}, '{-2048, 0}, '{512, -96}, '{1024, 160}};
@@ -1894,24 +1969,80 @@ module tru_tb;
     end
     $display("FIGURE fill_rate_column_start_tile_cycles %s", format_cycles(worst));
 
-    // case 5: every footprint in one strip, moving on every quad
-    start_scenario("case 5, one strip moving on every quad", 480, 480);
+    // case 5: every footprint within one 16-pixel column of the window, with the origin column changing on every quad
+    worst = 0;
+    start_scenario("case 5, origin columns 8 and 10 in turn, returns at 480 cycles", 480, 480);
     plan_columns(16, SCENE_STRIP);
-    finish_scenario(cycles, 1);
-    $display("FIGURE fill_rate_one_strip_tile_cycles %s", format_cycles(cycles));
-    $display("fill_rate case 5: the interface lists this stream as the exception to full rate, about 157 cycles a tile at four lanes");
-    // A guard against regression only, a little above the listed figure. At two lanes the reads leave the
-    // fill its cycles, so the rate is full.
-    if (model.lanes == 4 && cycles > 160.0)
-      fail($sformatf("fill_rate case 5: %s cycles per tile at four lanes, more than 160", format_cycles(cycles)));
-    if (model.lanes == 2 && cycles != 256.0)
-      fail($sformatf("fill_rate case 5: %s cycles per tile at two lanes, expected 256", format_cycles(cycles)));
+    finish_scenario(cycles);
+    if (cycles > worst) worst = cycles;
+    start_scenario("case 5, origin columns 8 and 10 in turn", 1, 100);
+    plan_columns(16, SCENE_STRIP);
+    finish_scenario(cycles);
+    if (cycles > worst) worst = cycles;
+    strips = '{1, 3};
+    foreach (strips[i]) begin
+      start_scenario($sformatf("case 5, origin column drawn per quad from %0d to %0d", 8 * strips[i], 8 * strips[i] + 6), 1, 100);
+      plan_columns(16, SCENE_STRIP_RANDOM);
+      foreach (plan[t]) plan[t].strip = strips[i];
+      finish_scenario(cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE fill_rate_one_strip_tile_cycles %s", format_cycles(worst));
 
-    // case 6: a fixed origin column on the edge of two strips, so every quad repeats the half of one row parity
-    start_scenario("case 6, strip edge with the origin row stepping", 480, 480);
+    // case 6: a fixed origin column across two 16-pixel columns of the window, so every quad repeats the half of one row parity
+    start_scenario("case 6, origin column 15 with the origin row stepping", 480, 480);
     plan_columns(16, SCENE_STRIP_EDGE);
     finish_scenario(cycles);
     $display("FIGURE fill_rate_strip_edge_tile_cycles %s", format_cycles(cycles));
+
+    // case 7: pans beyond the reach, so every origin clamps to column 0 or 30, with the origin row changing on every quad
+    far_pans = '{640, -640, 2048};
+    worst = 0;
+    foreach (far_pans[i]) begin
+      start_scenario($sformatf("case 7, pan %0d, 8 pixels up and down on alternate quads", far_pans[i]), 1, 100);
+      plan_columns(32, SCENE_FAR_PAN);
+      foreach (plan[t]) plan[t].motion_x = far_pans[i];
+      finish_scenario(cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    start_scenario("case 7, pan 640, 7 to 8 pixels drawn per quad, up and down on alternate quads", 1, 100);
+    plan_columns(32, SCENE_FAR_PAN_RANDOM);
+    foreach (plan[t]) plan[t].motion_x = 640;
+    finish_scenario(cycles);
+    if (cycles > worst) worst = cycles;
+    $display("FIGURE fill_rate_far_pan_tile_cycles %s", format_cycles(worst));
+
+    // case 8: fields that keep one macro of each bank busy, measured only at four lanes
+    worst = 0;
+    start_scenario("case 8, origin column following the strip turn", 1, 100);
+    plan_columns(16, SCENE_STRIP_TURN);
+    foreach (plan[t]) plan[t].strip = 1;
+    finish_scenario(cycles, model.lanes == 4);
+    $display("FIGURE fill_rate_exception_strip_turn_tile_cycles %s", format_cycles(cycles));
+    if (cycles > worst) worst = cycles;
+
+    start_scenario("case 8b, fixed even footprint row", 1, 100);
+    plan_columns(16, SCENE_FIXED_ROW);
+    finish_scenario(cycles, model.lanes == 4);
+    $display("FIGURE fill_rate_exception_fixed_row_tile_cycles %s", format_cycles(cycles));
+    if (cycles > worst) worst = cycles;
+
+    start_scenario("case 8c, across a column boundary", 1, 100);
+    plan_columns(16, SCENE_COLUMN_CROSS);
+    finish_scenario(cycles, model.lanes == 4);
+    $display("FIGURE fill_rate_exception_column_boundary_tile_cycles %s", format_cycles(cycles));
+    if (cycles > worst) worst = cycles;
+
+    start_scenario("case 8d, origin column following the strip turn in columns of one tile", 1, 100);
+    for (int t = 0; t < 8; t++) add_column(1, SCENE_STRIP_TURN, 1, 1, t == 0);
+    foreach (plan[t]) plan[t].strip = 1;
+    finish_scenario(cycles, model.lanes == 4);
+    $display("FIGURE fill_rate_exception_one_tile_columns_tile_cycles %s", format_cycles(cycles));
+    if (cycles > worst) worst = cycles;
+
+    $display("FIGURE fill_rate_strip_turn_tile_cycles %s", format_cycles(worst));
+    if (model.lanes == 4)
+      $display("fill_rate case 8: the interface lists these fields as the exception to full rate at four lanes, so their rate is measured and not checked");
 
     if (throughput_misses > 0)
       fail($sformatf("fill_rate: %0d of %0d scenarios lost throughput with the fill always valid", throughput_misses, throughput_scenarios));
