@@ -223,6 +223,23 @@ proc load_groups {iterms} {
     lmap group $groups { lindex $group 1 }
 }
 
+# The macro whose outline, with the power grid's 1.08 um halo, holds a point in microns
+proc macro_at {x y} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set halo [expr {round(1.08 * $micron)}]
+    set px [expr {round($x * $micron)}]
+    set py [expr {round($y * $micron)}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$px >= [$box xMin] - $halo && $px <= [$box xMax] + $halo && $py >= [$box yMin] - $halo && \
+            $py <= [$box yMax] + $halo} {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
 proc repair_clock_slew {round} {
     set nets [clock_tree_nets]
     set resized {}
@@ -309,8 +326,30 @@ proc repair_clock_slew {round} {
                 set ys [expr {$ys + $y}]
                 lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
-            set x [expr {($x0 + $xs / [llength $group]) / 2.0 / $micron}]
-            set y [expr {($y0 + $ys / [llength $group]) / 2.0 / $micron}]
+            set driver_x [expr {$x0 / $micron}]
+            set driver_y [expr {$y0 / $micron}]
+            set group_x [expr {$xs / [llength $group] / $micron}]
+            set group_y [expr {$ys / [llength $group] / $micron}]
+            set x [expr {($driver_x + $group_x) / 2.0}]
+            set y [expr {($driver_y + $group_y) / 2.0}]
+
+            # A relay halfway along a wire over a macro was moved by placement to the macro's edge, at times
+            # beside the driver, where it cut no wire: on run 29 two relays on the net of
+            # clkbuf_leaf_5_gpu_clk, over window bank 3, put the port registers of that branch up to 47.5 ps
+            # after the mean, against the 37.0 ps that sign-off allows. Such a net is left alone while it
+            # is within the 50 ps limit, and otherwise its relay goes on toward the loads until it is clear
+            # of the macro.
+            set macro [macro_at $x $y]
+            if {$macro ne "" && $far_slew <= 50.0} {
+                puts [format "ECO clock slew: %s not buffered at %.1f ps, the middle of its wire at (%.1f, %.1f) lies over %s" \
+                    [$net getName] $far_slew $x $y $macro]
+                continue
+            }
+            for {set share 0.55} {$macro ne "" && $share <= 1.0} {set share [expr {$share + 0.05}]} {
+                set x [expr {$driver_x + ($group_x - $driver_x) * $share}]
+                set y [expr {$driver_y + ($group_y - $driver_y) * $share}]
+                set macro [macro_at $x $y]
+            }
             set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $names] \
                 -location [list $x $y] -buffer_name clkslew -net_name clkslew_net]
             set new_net [[$buffer findITerm Y] getNet]
@@ -434,6 +473,98 @@ proc spread_macro_feeders {} {
         incr moved
     }
     puts "ECO macro feeders: $moved moved toward their loads"
+}
+
+# Tree buffers fed across a macro
+# The tree builder may hang a buffer under a driver on the far side of a macro even though the driver's own
+# driver stands on the buffer's side. On run 29 clkbuf_leaf_5_gpu_clk in channel B fed clkbuf_leaf_9_gpu_clk
+# 38 um east along the seam of window bank 3, whose middle no relay can take, at 47.5 to 51.9 ps, and relays
+# at either end put the port registers behind it up to 56.5 ps after their mean. Such a buffer, when its
+# input is over the slew aim, is fed in the first round from the net above its driver through a buffer of
+# the driver's cell, if that net's driver is at least 10 um closer and its way does not cross a macro. The
+# drivers are buffers, so the clock stays the same. Moved without the slew and distance terms, five more
+# buffers went up a level and left a window net at 64.4 ps.
+proc crosses_macro {x0 y0 x1 y1} {
+    set steps [expr {max(1, int(hypot($x1 - $x0, $y1 - $y0) / 2.0))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        if {[macro_at [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]] ne ""} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc feed_from_parent {} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set moved 0
+    foreach net [clock_tree_nets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        if {[string match macro_* [$inst getName]]} continue
+        set parent_net [[$inst findITerm A] getNet]
+        if {$parent_net eq "NULL"} continue
+        set parent ""
+        foreach iterm [$parent_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent $iterm
+            }
+        }
+        if {$parent eq ""} continue
+        lassign [$driver getAvgXY] -> x0 y0
+        lassign [$parent getAvgXY] -> x1 y1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {![regexp {^BUF} [[$load getMaster] getName]] || [$load isDoNotTouch]} continue
+            if {[string match macro_* [$load getName]]} continue
+            lassign [$iterm getAvgXY] -> x y
+            set way [expr {(abs($x - $x0) + abs($y - $y0)) / $micron}]
+            set parent_way [expr {(abs($x - $x1) + abs($y - $y1)) / $micron}]
+            if {$parent_way > $way - 10.0} continue
+            set pin [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] <= $::clock_slew_aim} continue
+            if {![crosses_macro [expr {$x0 / $micron}] [expr {$y0 / $micron}] [expr {$x / $micron}] [expr {$y / $micron}]]} continue
+            if {[crosses_macro [expr {$x1 / $micron}] [expr {$y1 / $micron}] [expr {$x / $micron}] [expr {$y / $micron}]]} continue
+            # A buffer between the net above and the moved one keeps the moved branch one level down, so
+            # its arrival changes by the wire alone. Fed straight from the net above, clkbuf_leaf_9_gpu_clk
+            # came 36 ps earlier, and filter lane 3's row registers behind it missed setup by 5.0 ps.
+            set x [expr {($x1 + $x) / 2.0 / $micron}]
+            set y [expr {($y1 + $y) / 2.0 / $micron}]
+            if {[macro_at $x $y] ne ""} {
+                lassign [$iterm getAvgXY] -> x y
+                set x [expr {$x / $micron}]
+                set y [expr {$y / $micron}]
+            }
+            set load_pin "[$load getName]/[[$iterm getMTerm] getName]"
+            $iterm disconnect
+            $iterm connect $parent_net
+            set buffer [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins $load_pin] \
+                -location [list $x $y] -buffer_name clkfeed -net_name clkfeed_net]
+            set new_net [[$buffer findITerm Y] getNet]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $new_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+            $new_net setSigType CLOCK
+            {*}$::env(NET_LAYERS_COMMAND) M6-M7 [get_nets [$new_net getName]]
+            puts [format "ECO tree: %s fed from %s through %s at (%.1f, %.1f), %.1f um in place of %.1f um" \
+                [$load getName] [$parent_net getName] [$buffer getName] $x $y $parent_way $way]
+            incr moved
+        }
+    }
+    puts "ECO tree: $moved buffers fed from the net above their driver"
+    if {$moved} {
+        set ::clock_tree_built 1
+        source $::env(BLOCK_SDC)
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # Registers at the gpu_clk ports, the scan chains' ends among them, found through the buffers and
@@ -571,6 +702,7 @@ proc eco_round {round} {
     global_route -start_incremental
     if {$round == 1} {
         spread_macro_feeders
+        feed_from_parent
     }
     pull_in_port_registers $round
     speed_up_clock_gates $round
