@@ -420,8 +420,8 @@ Scan and clock gates
 Every flop but the reset synchronizers' is a mux-D scan flop in a chain of at
 most 500 flops that never mixes
 clock domains and never ends on a synchronizer's first stage. The chain count
-``SCAN_CHAINS`` is fixed in the RTL at 60. The longest chain of run 28 (release
-1.5) holds 484 flops, against the limit of 500. Chains are stitched by placement
+``SCAN_CHAINS`` is fixed in the RTL at 60. The longest chain of run 29 (release
+1.6) holds 484 flops, against the limit of 500. Chains are stitched by placement
 after the first global placement, and shared out again by clock leaf after the
 tree is built, so that few links join two leaves. The first and last flop of
 each chain are port registers (``scan_in`` and ``scan_out``), so each chain

@@ -77,3 +77,9 @@ zooms at 158.3 to 160.2, the pan list waited 8 cycles before tile 25's quad 12,
 and a static one-tile column waited 21 cycles before tile 1 and 13 before tile
 2. With the hold of the first quad set to 8 cycles instead of 48, the
 first-quad check failed at 17 cycles after the band.
+
+Cases 5 and 7 failed on release 1.5's RTL (commit fe9766b): footprints within
+one column ran at 136.8 to 156.9 cycles a tile and the pans with the origin row
+changing on every quad at 161.7 to 162.4. On release 1.6's RTL (commit
+368da1d) cases 8, 8b, 8c and 8d run at 157.1, 150.1, 187.8 and 176 cycles a
+tile at four lanes.

@@ -40,6 +40,11 @@ m2     global route            --         --        --         23 / 17     --   
 27     ECO, routed and filled  +8.5 ps    0         +7.0 ps    24 / 22     0     129,035    52,127 um2 70%  707a2447c553
 t1     ECO, routed and filled  +10.1 ps   0         -0.7 ps    27 / 26     0                                707a2447c553
 28     ECO, routed and filled  +5.7 ps    0         +5.3 ps    24 / 22     0     129,082    52,130 um2 70%  707a2447c553
+e1     ECO, routed and filled  +1.9 ps    0         +4.2 ps    53 / 53     0                                91dadf46ebdc
+e2     ECO, routed and filled  +4.8 ps    0         -7.9 ps    53 / 53     0                                91dadf46ebdc
+e3     ECO, routed and filled  +2.6 ps    0         +1.3 ps    53 / 53     0                                91dadf46ebdc
+e4     ECO, routed and filled  -5.0 ps    (h)       +7.0 ps    53 / 53     0                                91dadf46ebdc
+29     ECO, routed and filled  +4.8 ps    0         +6.9 ps    53 / 53     0     132,642    52,284 um2 70%  91dadf46ebdc
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -122,6 +127,17 @@ is run 27's netlist with the grid's stacks of two rows from the floorplan on, ju
 not taken. Trial t1 moved the macro feeders at the tree and lost hold at the fill inputs. Run 28 is run
 27's routed database with the routed ECO's new steps for both misses, and is the layout of release 1.5.
 
+Run 29 is release 1.6's RTL (the turning strips) from synthesis on (``release_1_6.rst``). Trials e1 to e4 are
+the routed ECO alone on its routed database, each a different version of ``flow/eco.tcl``, with the ECO's
+last reading. In e1 (release 1.5's ECO) the port registers behind a tree buffer fed across window bank 3
+ended 47.5 ps after their mean, e2 and e3 took different relay rules and lost hold or clock slew, and in e4
+filter lane 3 missed setup (note (h)). Run 29 is the ECO that feeds that buffer from the level above
+through a buffer on its side. Its setup and hold are the routed ECO's last reading, the same as ``make
+route-checks`` read in CI's run, its cells and area those of ``scripts/vt_mix.tcl``, and it is the layout
+of release 1.6. Sign-off's slack check read setup +4.3 ps at SS and hold +6.7 ps at FF.
+
+(h) Not recorded: the ECO session prints the worst slack alone.
+
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
 gave the same netlist at ``LANES = 4`` byte for byte.
 
@@ -151,3 +167,4 @@ Records
 * ``eco.rst``: the metal-only ECO of release 1.4.1, its trials, the spares it uses and its figures.
 * ``release_1_5.rst``: runs 25 to 28, the fill path's change, the macro clock feeds, IR drop and port
   skew, and trials m2 and t1.
+* ``release_1_6.rst``: the turning strips, run 29 and the routed ECO's trials e1 to e4.
