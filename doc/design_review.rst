@@ -224,7 +224,7 @@ range, and 646 pans, zooms, rotations and shears at 128 cycles a tile.
    * - T1
      - The exception was stated as an origin column that follows the turn, but other fields keep one row parity's strip busy too. With origins alternating between columns 8 and 10 and origin rows 1 and 2, the even footprint row is row 2 on every quad, with different words. With origin column 7 the footprint crosses a column boundary, and one strip of a parity is read by one bank or the other in every cycle. An unchanged word read again with another origin column (7 and 8) is not repeated.
      - medium
-     - The exception is stated for each write slot: a beat waits while either bank of its row parity reads its strip, and a field slows the stream when it keeps one parity's strip busy in almost every cycle for longer than the buffer covers. A repeat and a write for each bank alone were not taken: no fixed placement removes the class, and the write choice would double.
+     - The exception is stated for each write slot: a beat waits while either bank of its row parity reads its strip, and a field slows the stream when it keeps one parity's strip busy in almost every cycle for longer than the buffer covers. A repeat and a write for each bank alone were not taken: they would remove the last two cases but not the first, which any placement of the window that the review considered allows, and the write choice would double.
      - bench ``fill_rate`` cases 8 to 8d, measured at four lanes and held to full rate at two
    * - T2
      - The single figure of about 159 cycles a tile did not follow for the class. A field across a column boundary blocks half the beats, and columns of one or two tiles lose more, because the last tile's need hides no lost fill cycle.

@@ -152,8 +152,8 @@ band ahead of the quads, and TRU lowers ``fill_ready`` while the next beat's
 ring row is still in use (see the plan, History window).
 
 A fill source that is always valid keeps the full rate, with one exception.
-Each macro has one port and takes one eighth of the fill's words, so a fill
-beat waits while either bank of its row parity reads its strip. The window's
+Each macro has one port and at full rate takes a fill word every eight cycles,
+and a fill beat waits while either bank of its row parity reads its strip. The window's
 strips turn with the row pair (see the plan, History window), so pans, zooms,
 motion clamped at the window's edge and footprints that move from quad to quad
 within one column spread their reads over the strips in time. A field still
@@ -161,9 +161,10 @@ slows the stream at four lanes if it keeps one row parity's strip busy in almost
 every cycle, each read a different word. That happens when a parity's
 footprint row stays in one row pair while the footprint stays in one 16-pixel
 column or on one column boundary, or moves down one row pair for each strip
-(16 pixels) that the footprint moves left. The bench's fields of that kind run
-at 150 to 188 cycles a tile in columns of 8 tiles, and at 176 in columns of one
-tile, where each column's first quad waits for its band. At two lanes the reads
+(16 pixels) that the footprint moves left. The bench's fields of that kind
+(``fill_rate`` cases 8 to 8d on release 1.6) run at 150 to 188 cycles a tile in
+columns of 8 tiles, and at 176 in columns of one tile, where each column's first
+quad waits for its band. At two lanes the reads
 leave every other cycle free, and every field keeps the full rate.
 
 Shaded-quad return in (west)

@@ -1,6 +1,68 @@
 TRU releases
 ============
 
+Release 1.6
+-----------
+
+Release 1.6 of TRU is commit 1b5e8ce. It changes where the history window keeps
+its words: each strip's 16-pixel column turns by one strip with every row pair
+(doc/spec.rst, History window). A fill source that is always valid then keeps one
+quad per cycle when every read stays on one column of the window, which release
+1.5 did not do for motion beyond the reach with the origin row changing on every
+quad (about 162 cycles a tile) or for origins that change on every quad within one
+column (137 to 157). Fields that keep one row parity's strip busy in almost every
+cycle still slow the stream at four lanes, at 150 to 188 cycles a tile in the
+bench's cases, and doc/interface.rst states that exception. ID reads revision
+0x04. Admission, release, latency, ports and pins are unchanged.
+
+Its layout is run 29, made from synthesis on the new RTL (runs/release_1_6.rst).
+The routed ECO no longer puts a clock relay where a wire's middle lies over a
+macro while the net is within the 50 ps limit, and it feeds a tree buffer that
+the tree builder hung across a macro from the level above, through a buffer on
+its side. Without that, the port registers behind ``clkbuf_leaf_9_gpu_clk``
+ended 47.5 ps after their mean (trial e1).
+
+The files of release 1.4.1's metal-only ECO are back in the tree (eco/README.rst),
+as they were at commit 77b5a76, where they run. The build and CI do not use them.
+
+Sign-off of 1.6
+~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the work build of run 29 and wrote
+``runs/signoff.csv``::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean clone of commit 1b5e8ce, the release commit, with an empty build
+folder. It rebuilt run 29, whose final DEF equals the work build's byte for byte, and ended::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check against the committed ``runs/signoff.csv`` included. Our own checks passed, and the
+whole run ended without an error after 93 minutes (00:09 to 01:42). CI passed on a clean clone of 1b5e8ce
+with an empty HOME, in 31.7 minutes, beside that run. The commits after 1b5e8ce change documents only.
+
+====================================  ============================================
+check                                 release 1.6 (run 29)
+====================================  ============================================
+clock tree slew and layers            PASS, worst tree pin 49.9 ps at SS, 903
+                                      upper nets all on M6 and M7
+aged timing                           PASS, flop to flop +6.0 ps at SS
+Vt mix                                PASS, SLVT 16.4% of 132,642 cells
+scan shift                            PASS, 60 chains, longest 484 flops
+reset simulation                      PASS on the RTL and the netlist
+====================================  ============================================
+
+``make views`` and ``make views-check`` passed on run 29, with the netlist view proved
+equivalent to the RTL.
+
+Open on this release: the global-route overflow (53 and 53 tracks) is not zero, and is
+above run 28's 24 and 22. Static IR drop on VSS is 2.97% of the 3%. The logic cells
+(132,642) stay above 115,000. The fields of the exception above run at 150 to 188 cycles
+a tile at four lanes. With the timing views' own constraints input hold reads -1.7 ps at
+SS and -3.2 ps at FF, which the integration notes give the chip. Trials e1 to e4 of the
+routed ECO were the candidates on the way (runs/release_1_6.rst).
+
 Release 1.5
 -----------
 

@@ -235,8 +235,8 @@ beats wait, and the bound is then the buffer, whose 16 entries hold one
 strip's beats of about 64 cycles. The first quad's lead after a reset is
 described under Admission.
 
-Every macro takes one eighth of the fill's words, and a beat waits while
-either bank of its row parity reads its strip. So a field that keeps one
+At full rate every macro takes a fill word every eight cycles, and a beat
+waits while either bank of its row parity reads its strip. So a field that keeps one
 parity's strip busy in almost every cycle, each read a different word, for
 longer than the buffer covers, still slows the stream. With the turning strips
 that needs a parity's footprint row to stay in one row pair while its

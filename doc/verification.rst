@@ -69,7 +69,8 @@ dropped when ``history_invalid`` came in, and ``history`` and ``reg_reset``
 share one run. Inside a register access the bench accepts both results that
 the interface allows, so a set of ``STATUS.history_invalid_seen`` and a clear
 meeting in one cycle cannot be told apart at the ports, and the bench does not
-check that rule. The equivalence proof against the RTL covers it.
+check that rule. The equivalence proof shows only that the netlist keeps the
+RTL's behaviour there.
 
 Every ``fill_rate`` case failed on the RTL before the fill-path changes of
 release 1.5 (commit 83ffb80): the pans ran at 156.6 to 162.5 cycles a tile, the

@@ -1,5 +1,23 @@
-Whole sign-off of runs 28, 27, 24, 23, 22, 21, 20, 18, 15 and 14
-================================================================
+Whole sign-off of runs 29, 28, 27, 24, 23, 22, 21, 20, 18, 15 and 14
+====================================================================
+
+Run 29 (release 1.6)
+--------------------
+
+Run 29, release 1.6's RTL from synthesis with the routed ECO of release_1_6.rst, went through the whole
+sign-off of ``signoff/tru.toml`` at ``-j 6`` with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=128.72 period_ns=0.7407 setup_slack_ns=0.00426 hold_slack_ns=0.006747 ...
+
+``make signoff`` then ran from a clean clone of commit 1b5e8ce, the release commit, with an empty build
+folder. It rebuilt run 29, whose final DEF equals the work build's byte for byte, and ended::
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check against the committed ``runs/signoff.csv`` included. Our own checks passed, and the
+whole run ended without an error after 93 minutes (00:09 to 01:42). CI passed on a clean clone of 1b5e8ce
+with an empty HOME, in 31.7 minutes, beside that run. The commits after 1b5e8ce change documents only.
 
 Runs 27 and 28 (release 1.5)
 ----------------------------
