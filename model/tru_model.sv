@@ -317,7 +317,7 @@ package tru_model_pkg;
         REG_MAX_AGE: return 32'h0000_0040;
         REG_RATE_THRESHOLDS: return 32'h3020_1008;
         REG_STATUS: return 32'h0000_0002;
-        REG_ID: return 32'h5452_0004 | (32'(lanes) << 8);
+        REG_ID: return 32'h5452_0005 | (32'(lanes) << 8);
         default: return 32'h0;
       endcase
     endfunction

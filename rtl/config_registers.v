@@ -36,7 +36,7 @@ module config_registers #(
     localparam [7:0] INDEX_RESHADE_COUNT   = 8'd8;
     localparam [7:0] INDEX_ID              = 8'd9;
 
-    localparam [31:0] ID_VALUE = 32'h54520004 + 32'h00000100 * LANES;
+    localparam [31:0] ID_VALUE = 32'h54520005 + 32'h00000100 * LANES;
 
     reg        enable;
     reg [7:0]  column_tiles;

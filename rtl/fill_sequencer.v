@@ -65,10 +65,9 @@ module fill_sequencer (
         .gated_clk(beat_clk)
     );
 
-    // The strip of a pair turns by one with every row pair, so a beat's place is {strip, word}.
     always @(posedge beat_clk) begin
         beat_ring_row <= next_row[4:0];
-        beat_pair <= {next_pair[3:2] + next_row[2:1], next_pair[1:0]};
+        beat_pair <= next_pair;
         beat_data <= fill_data;
     end
 
@@ -91,8 +90,8 @@ module fill_sequencer (
     wire [4*ENTRIES-1:0]   entry_pair;
     wire [512*ENTRIES-1:0] entry_data;
 
-    // class of the registered beat, one-hot: strip + 4 row parity
-    wire [7:0] beat_class = 8'd1 << {beat_ring_row[0], beat_pair[3:2]};
+    // class of the registered beat, one-hot: strip + 4 row parity, where the strip is the band of its ring row
+    wire [7:0] beat_class = 8'd1 << {beat_ring_row[0], beat_ring_row[4:3]};
 
     // valid entries of each class, kept apart for the write choice
     reg  [8*ENTRIES-1:0]   class_valid;
@@ -234,7 +233,7 @@ module fill_sequencer (
     end
 
     // place and data of the chosen entries
-    // Place is {ring row, strip, word}, and the address is {ring row[4:1], word}.
+    // Place is {ring row, pair}. The strip is the band, ring row[4:3], and the address is {ring row[2:1], pair}.
     reg [8:0]   even_place;
     reg [8:0]   odd_place;
     reg [511:0] even_data;
@@ -280,14 +279,14 @@ module fill_sequencer (
     );
 
     always @(posedge even_transport_clk) begin
-        even_strip <= even_place[3:2];
-        even_addr <= {even_place[8:5], even_place[1:0]};
+        even_strip <= even_place[8:7];
+        even_addr <= {even_place[6:5], even_place[3:0]};
         even_word <= even_data;
     end
 
     always @(posedge odd_transport_clk) begin
-        odd_strip <= odd_place[3:2];
-        odd_addr <= {odd_place[8:5], odd_place[1:0]};
+        odd_strip <= odd_place[8:7];
+        odd_addr <= {odd_place[6:5], odd_place[3:0]};
         odd_word <= odd_data;
     end
 
@@ -372,7 +371,7 @@ module fill_sequencer (
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
-            beat_written[i] = wr_valid[i % 2] & (wr_addr[6*(i%2) + 2 +: 2] == i[2:1]);
+            beat_written[i] = wr_valid[i % 2] & (wr_addr[6*(i%2) + 4 +: 2] == i[2:1]);
             row_full[i] = written_count[i][15];
         end
     end

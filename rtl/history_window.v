@@ -1,9 +1,11 @@
-// History window: 16 macros as four column strips by four quad-parity banks.
+// History window: 16 macros as four strips, one band of eight ring rows each, by four quad-parity banks.
 // The footprint read from the front end is registered once on its way in, and each macro has its own
 // registered address and enables, loaded with that read or with a fill write. The fill sequencer picks its
-// writes two cycles ahead from the strips of this read, so a write never falls on a macro that the read uses.
+// writes from the strips of this read three edges before it loads the macro inputs, so a write never falls on
+// a macro that the read uses.
 // A read captures the outputs of the macros it used, and the next stage picks each bank's word from its own
-// four strips. A repeated half of a read leaves its macros idle, so their captures still hold its words.
+// four strips. A half of a read that the front end marks idle, because it repeats the last quad's row or its
+// row is virtual, leaves its macros idle, so their captures still hold their last words.
 // The words leave in bank order, and the crossbar puts them in footprint order from the origin parity that
 // the context carries.
 module history_window #(
@@ -16,7 +18,7 @@ module history_window #(
     // footprint read from the front end
     input  wire                 rd_valid,
     input  wire [7:0]           rd_strip,
-    input  wire [1:0]           rd_repeat,
+    input  wire [1:0]           rd_idle,
     input  wire [23:0]          rd_addr,
     input  wire [CTX_WIDTH-1:0] rd_ctx,
 
@@ -41,7 +43,7 @@ module history_window #(
     // channels has a cycle of its own.
     reg                  request_valid;
     reg  [7:0]           request_strip;
-    reg  [1:0]           request_repeat;
+    reg  [1:0]           request_idle;
     reg  [23:0]          request_addr;
     reg  [CTX_WIDTH-1:0] request_ctx;
     wire                 request_clk;
@@ -55,7 +57,7 @@ module history_window #(
 
     always @(posedge request_clk) begin
         request_strip <= rd_strip;
-        request_repeat <= rd_repeat;
+        request_idle <= rd_idle;
         request_addr <= rd_addr;
         request_ctx <= rd_ctx;
     end
@@ -81,7 +83,7 @@ module history_window #(
     always @(*) begin
         for (i = 0; i < 16; i = i + 1) begin
             // macro i is bank i / 4, strip i % 4
-            read_hits[i] = request_valid & !request_repeat[i/8] & (request_strip[2*(i/4) +: 2] == i[1:0]);
+            read_hits[i] = request_valid & !request_idle[i/8] & (request_strip[2*(i/4) +: 2] == i[1:0]);
             write_hits[i] = wr_valid[i/8] & (wr_strip[2*(i/8) +: 2] == i[1:0]);
             macro_ce_d[i] = read_hits[i] | write_hits[i];
             macro_we_d[i] = write_hits[i];

@@ -3,9 +3,11 @@
 // when every history row its footprints can reach is written; quad_ready is registered and computed from
 // counters alone. Stage 2 adds each pixel's motion to its window position and clamps pixel 0's footprint
 // origin, so that read_busy can tell the fill sequencer three edges ahead which strips the read will use.
+// Each strip of the window holds one band of eight ring rows, so a half read uses the strip of its row's band.
 // A quad whose footprint shares the origin column and one row parity's row with the quad before it, in the
-// same tile, repeats that half of the read: the history window leaves those macros idle and keeps the words
-// it captured, and read_busy leaves that row parity's strips free for fill writes.
+// same tile, repeats that half of the read, and a half whose row lies in a virtual band is not read at all:
+// the history window leaves those macros idle and keeps the words it captured, and read_busy leaves that row
+// parity's strips free for fill writes.
 // Stage 3 checks each pixel's taps against the footprint and the column's virtual bands, and registers the
 // four bank addresses for the history window together with the context that travels east.
 module reproject #(
@@ -41,7 +43,7 @@ module reproject #(
     // window read
     output reg                  rd_valid,
     output reg  [7:0]           rd_strip,
-    output reg  [1:0]           rd_repeat,
+    output reg  [1:0]           rd_idle,
     output reg  [23:0]          rd_addr,
     output wire [7:0]           read_busy,
     output reg  [CTX_WIDTH-1:0] rd_ctx
@@ -100,6 +102,8 @@ module reproject #(
     reg  [17:8] rows_at_least_next;
     reg  [17:8] rows_at_least_stay_d;
     reg  [17:8] rows_at_least_next_d;
+    reg         rows_column_stay;
+    reg         rows_column_next;
     wire [4:0]  band_written = rows_written[7:3];
     wire [2:0]  band_rows = rows_written[2:0];
     wire [3:0]  band_equal = {band_written == tile_count_plus3, band_written == tile_count_plus2,
@@ -127,10 +131,14 @@ module reproject #(
 
     wire [17:8] rows_at_least = tile_taken ? rows_at_least_next : rows_at_least_stay;
 
+    // two bands of the next tile, 8 G + 24
+    wire        rows_column_following = tile_taken ? rows_column_next : rows_column_stay;
+
     // first quad of a column of one tile after reset
-    // Its band is all that it needs, but the fill then has no lead, and beats that reads hold back stall the
-    // next tiles. The quad waits LEAD_CYCLES more, which an always-valid fill turns into that many beats of
-    // lead, and which a source that sends only the one band sees as a fixed delay.
+    // Its band is all that it needs, but the fill then has no lead to cover the beats' few cycles from the
+    // port to the macros, which would stall the next tiles. The quad waits LEAD_CYCLES more, which an
+    // always-valid fill turns into that many beats of lead, and which a source that sends only the one band
+    // sees as a fixed delay.
     localparam LEAD_CYCLES = 48;
 
     reg  [5:0] lead_count;
@@ -147,15 +155,18 @@ module reproject #(
     end
 
     // Rows needed before the first quad of a tile quad row, less 8 G: qy + 9, or 8 in a column's last tile.
-    // The first quad after reset waits for two whole bands instead. That puts the fill 4 rows ahead of every
-    // later need, so that beats held back by reads never stall the stream. The quad after a tile's last quad
-    // starts the next tile, so it needs 8 more.
+    // The first quad of a column of more than one tile waits for the column's first two bands instead. An
+    // always-valid fill then writes band G + 2 while tile G is read, in a strip that the tile never reads, so
+    // no read holds back a beat that a quad waits for. After columns of one tile the fill is only a band and
+    // 48 beats ahead, and without this wait a field that reads band G + 1 slows every later tile. The quad
+    // after a tile's last quad starts the next tile, so it needs 8 more.
     wire [2:0] row = {quad_index[6], quad_index[3:2]};
     wire [2:0] following_row = {quad_index_plus[6], quad_index_plus[3:2]};
     wire       rows_row_now = rows_at_least[9 + row];
     wire       rows_row_following = rows_at_least[9 + following_row];
-    wire       rows_now = last_tile ? rows_at_least[8] & (started | lead_done) : (!started ? rows_at_least[16] : rows_row_now);
-    wire       rows_following = tile_end ? (following_last ? rows_at_least[16] : rows_at_least[17]) : (following_last ? rows_at_least[8] : rows_row_following);
+    wire       rows_now = last_tile ? rows_at_least[8] & (started | lead_done) : (column_start ? rows_at_least[16] : rows_row_now);
+    wire       rows_next_tile = last_tile ? rows_column_following : rows_at_least[17];
+    wire       rows_following = tile_end ? (following_last ? rows_at_least[16] : rows_next_tile) : (following_last ? rows_at_least[8] : rows_row_following);
 
     // Writeback admission: position q must already have drained, so q - drain_reads < 512.
     // q - drain_reads never leaves 0 to 512, so it is 512 exactly when the low 9 bits are equal and bit 9 is not.
@@ -258,6 +269,8 @@ module reproject #(
             tile_taken <= 1'b0;
             rows_at_least_stay <= 10'd0;
             rows_at_least_next <= 10'd0;
+            rows_column_stay <= 1'b0;
+            rows_column_next <= 1'b0;
         end else begin
             column_tiles_seen <= cfg_column_tiles;
             single_tile_column <= (cfg_column_tiles == 8'd1);
@@ -266,6 +279,8 @@ module reproject #(
             tile_taken <= accept & tile_end;
             rows_at_least_stay <= rows_at_least_stay_d;
             rows_at_least_next <= rows_at_least_next_d;
+            rows_column_stay <= band_past_3;
+            rows_column_next <= band_past_4;
         end
     end
 
@@ -309,14 +324,10 @@ module reproject #(
     reg  [4:0]   input_column;
     reg  [4:0]   input_column_next;
     reg  [3:0]   input_row_next;
-    reg  [35:0]  input_strip_limits;
     reg  [8:0]   input_tile;
     reg          input_first_tile;
     reg          input_last_tile;
     reg          history_invalid_in;
-
-    // 8 + qx of the next quad
-    wire [5:0] column_now = {2'd0, quad_index[5:4], quad_index[1:0]} + 6'd8;
 
     // loaded with the counters, also in reset, where input_valid keeps it unused
     always @(posedge counter_clk) begin
@@ -325,7 +336,6 @@ module reproject #(
         input_column <= {1'b0, quad_index[5:4], quad_index[1:0]} + 5'd8;
         input_column_next <= {1'b0, quad_index[5:4], quad_index[1:0]} + 5'd9;
         input_row_next <= {1'b0, quad_index[6], quad_index[3:2]} + 4'd1;
-        input_strip_limits <= {6'd24 - column_now, 6'd23 - column_now, 6'd16 - column_now, 6'd15 - column_now, 6'd8 - column_now, 6'd7 - column_now};
         input_tile <= tile_count;
         input_first_tile <= first_tile;
         input_last_tile <= last_tile;
@@ -430,45 +440,21 @@ module reproject #(
     assign origin_y_d = {origin_y_offset[3], origin_y_offset} + {2'd0, input_qy};
     wire [5:0]  origin_y_next_d = {{2{origin_y_offset[3]}}, origin_y_offset} + {2'd0, input_row_next};
 
-    // strips of the even and odd column banks
+    // column pair of the even banks
     // An odd origin column puts the even banks one word pair to the right.
     wire [3:0] even_column_pair_d = origin_x_next_d[4:1];
-    // Origin columns 0 to 7 read strip 0 alone, 7 to 15 strip 1, 15 to 23 strip 2 and 23 to 30 strip 3.
-    // Against the motion, those bounds less 8 + qx come registered with the quad.
-    wire [5:0] origin_motion_near = origin_motion_x[5:0];
-    wire [5:0] limit_7 = input_strip_limits[5:0];
-    wire [5:0] limit_8 = input_strip_limits[11:6];
-    wire [5:0] limit_15 = input_strip_limits[17:12];
-    wire [5:0] limit_16 = input_strip_limits[23:18];
-    wire [5:0] limit_23 = input_strip_limits[29:24];
-    wire [5:0] limit_24 = input_strip_limits[35:30];
-    wire [3:0] strips_read_d;
-
-    assign strips_read_d[0] = origin_x_far ? origin_motion_x[10] : ($signed(origin_motion_near) < $signed(limit_8));
-    assign strips_read_d[1] = !origin_x_far & ($signed(origin_motion_near) >= $signed(limit_7)) & ($signed(origin_motion_near) < $signed(limit_16));
-    assign strips_read_d[2] = !origin_x_far & ($signed(origin_motion_near) >= $signed(limit_15)) & ($signed(origin_motion_near) < $signed(limit_24));
-    assign strips_read_d[3] = origin_x_far ? !origin_motion_x[10] : ($signed(origin_motion_near) >= $signed(limit_23));
 
     // strips per row parity
-    // The strip of a column turns by one with every row pair, so each parity's strips are the column strips
-    // turned by bits [2:1] of its row. The odd banks read row origin_y | 1 and the even banks row
-    // (origin_y + 1) & ~1, and the ring offset of the tile is a multiple of 8, so those bits come from the
-    // origin alone.
-    function [3:0] turn_strips;
-        input [3:0] strips;
-        input [1:0] turn;
-        begin
-            case (turn)
-                2'd0: turn_strips = strips;
-                2'd1: turn_strips = {strips[2:0], strips[3]};
-                2'd2: turn_strips = {strips[1:0], strips[3:2]};
-                default: turn_strips = {strips[0], strips[3:1]};
-            endcase
-        end
-    endfunction
+    // The odd banks read row origin_y | 1 and the even banks row (origin_y + 1) & ~1. The ring offset of the
+    // tile is a multiple of 8, so each row's band is the tile's band plus bits [4:3] of its row.
+    wire [1:0] odd_band_d = input_tile[1:0] + origin_y_d[4:3];
+    wire [1:0] even_band_d = input_tile[1:0] + origin_y_next_d[4:3];
+    wire [3:0] odd_strips_d = 4'd1 << odd_band_d;
+    wire [3:0] even_strips_d = 4'd1 << even_band_d;
 
-    wire [3:0] even_strips_d = turn_strips(strips_read_d, origin_y_next_d[2:1]);
-    wire [3:0] odd_strips_d = turn_strips(strips_read_d, origin_y_d[2:1]);
+    // rows in a virtual band, above a column's first tile or below its last
+    wire odd_virtual_d = (input_first_tile & origin_y_d[4]) | (input_last_tile & !origin_y_d[4] & origin_y_d[3]);
+    wire even_virtual_d = (input_first_tile & origin_y_next_d[5]) | (input_last_tile & !origin_y_next_d[5] & origin_y_next_d[3]);
 
     reg          sample_valid;
     reg  [47:0]  sample_x;
@@ -484,7 +470,7 @@ module reproject #(
     reg          sample_first_tile;
     reg          sample_last_tile;
     reg  [7:0]   strips_read;
-    reg  [1:0]   sample_repeat;
+    reg  [1:0]   sample_idle;
     reg          sample_seen;
     wire         sample_clk;
 
@@ -495,6 +481,7 @@ module reproject #(
     wire       repeat_column = sample_seen & (origin_x_d == origin_x) & (input_tile == sample_tile);
     wire [1:0] repeat_d = {repeat_column & (origin_y_d[4:1] == origin_y[4:1]),
                            repeat_column & (origin_y_next_d[5:1] == origin_y_following[5:1])};
+    wire [1:0] idle_d = repeat_d | {odd_virtual_d, even_virtual_d};
 
     clock_gate u_sample_gate (
         .clk(clk),
@@ -522,13 +509,13 @@ module reproject #(
         if (!rst_n) begin
             sample_valid <= 1'b0;
             sample_seen <= 1'b0;
-            sample_repeat <= 2'd0;
+            sample_idle <= 2'd0;
             strips_read <= 8'd0;
         end else begin
             sample_valid <= input_valid;
             sample_seen <= sample_seen | input_valid;
-            sample_repeat <= {2{input_valid}} & repeat_d;
-            strips_read <= {{4{input_valid & !repeat_d[1]}} & odd_strips_d, {4{input_valid & !repeat_d[0]}} & even_strips_d};
+            sample_idle <= {2{input_valid}} & idle_d;
+            strips_read <= {{4{input_valid & !idle_d[1]}} & odd_strips_d, {4{input_valid & !idle_d[0]}} & even_strips_d};
         end
     end
 
@@ -573,7 +560,7 @@ module reproject #(
     // bank addresses
     // Bank b = px + 2 py reads whichever of the footprint's two columns has parity px, and likewise for rows.
     // In word pairs that is the origin's own pair for odd banks, and the next pair when the origin is odd
-    // for even banks.
+    // for even banks. The strip is the band of the row, and the address is {row pair in the band, column pair}.
     wire [4:0] ring_row = {sample_tile[1:0], 3'd0} + origin_y;
     wire [3:0] even_row_pair = ring_row[4:1] + {3'd0, ring_row[0]};
     wire [3:0] column_pair [0:3];
@@ -590,18 +577,10 @@ module reproject #(
     assign row_pair[2] = ring_row[4:1];
     assign row_pair[3] = ring_row[4:1];
 
-    // Banks 0 and 1 read the even row and banks 2 and 3 the odd row, whose strips are turned by its row pair.
-    wire [1:0] row_turn [0:3];
-
-    assign row_turn[0] = origin_y_following[2:1];
-    assign row_turn[1] = origin_y_following[2:1];
-    assign row_turn[2] = origin_y[2:1];
-    assign row_turn[3] = origin_y[2:1];
-
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            assign strip_d[2*b +: 2] = column_pair[b][3:2] + row_turn[b];
-            assign addr_d[6*b +: 6] = {row_pair[b], column_pair[b][1:0]};
+            assign strip_d[2*b +: 2] = row_pair[b][3:2];
+            assign addr_d[6*b +: 6] = {row_pair[b][1:0], column_pair[b]};
         end
     endgenerate
 
@@ -626,7 +605,7 @@ module reproject #(
 
     always @(posedge read_clk) begin
         rd_strip <= strip_d;
-        rd_repeat <= sample_repeat;
+        rd_idle <= sample_idle;
         rd_addr <= addr_d;
         rd_ctx <= ctx_d;
         read_tile <= sample_tile;

@@ -210,7 +210,7 @@ module tru #(
     reg  [11:0]          drain_reads_relay;
     wire                 rd_valid;
     wire [7:0]           rd_strip;
-    wire [1:0]           rd_repeat;
+    wire [1:0]           rd_idle;
     wire [23:0]          rd_addr;
     wire [7:0]           read_busy;
     wire [CTX_WIDTH-1:0] rd_ctx;
@@ -240,7 +240,7 @@ module tru #(
         .pipeline_empty(pipeline_empty),
         .rd_valid(rd_valid),
         .rd_strip(rd_strip),
-        .rd_repeat(rd_repeat),
+        .rd_idle(rd_idle),
         .rd_addr(rd_addr),
         .read_busy(read_busy),
         .rd_ctx(rd_ctx)
@@ -280,7 +280,7 @@ module tru #(
         .test_mode(test_mode),
         .rd_valid(rd_valid),
         .rd_strip(rd_strip),
-        .rd_repeat(rd_repeat),
+        .rd_idle(rd_idle),
         .rd_addr(rd_addr),
         .rd_ctx(rd_ctx),
         .wr_valid(wr_valid),
