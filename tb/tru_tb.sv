@@ -17,9 +17,11 @@ module tru_tb;
   localparam int SCENE_STRIP_RANDOM = 11;
   localparam int SCENE_FAR_PAN      = 12;
   localparam int SCENE_FAR_PAN_RANDOM = 13;
-  localparam int SCENE_STRIP_TURN   = 14;
+  localparam int SCENE_STEP_LEFT    = 14;
   localparam int SCENE_FIXED_ROW    = 15;
   localparam int SCENE_COLUMN_CROSS = 16;
+  localparam int SCENE_FIXED_ROW_PAIR = 17;
+  localparam int SCENE_REACH_DOWN   = 18;
 
   localparam int FAULT_NONE         = 0;
   localparam int FAULT_EXTRA_FIRST  = 1;
@@ -68,6 +70,12 @@ module tru_tb;
     longint due;
     bit [127:0] colors;
   } pending_return_t;
+
+  typedef struct packed {
+    longint quad;
+    int limit;
+    int seen;
+  } allowed_wait_t;
 
   class register_op;
     bit write;
@@ -179,6 +187,7 @@ module tru_tb;
   string scenario;
   bit fill_always_valid;
   longint band_edge;
+  allowed_wait_t allowed_waits [$];
 
   tile_plan_t plan [$];
   planned_write_t planned_writes [$];
@@ -307,6 +316,16 @@ module tru_tb;
       entry.strip = 0;
       plan.push_back(entry);
     end
+  endfunction
+
+  // COLUMN_TILES for the next column, written at a quad of the column before instead of before the column's
+  // first quad, so that the quad stream does not stop for it
+  function automatic void plan_height_early(int tiles, int quad);
+    longint column_first;
+    if (tiles == planned_column_tiles) return;
+    column_first = plan.size() - 1 - plan[plan.size() - 1].tile_in_column;
+    plan_write(column_first, quad, REG_COLUMN_TILES, 32'(tiles));
+    planned_column_tiles = tiles;
   endfunction
 
   function automatic longint planned_quads();
@@ -464,16 +483,15 @@ module tru_tb;
         base_x = tile.motion_x;
         base_y = (index % 2) ? 112 + int'(hash[15:0] % 17) : -112 - int'(hash[15:0] % 17);
       end
-      // The origin row is the even row of the quad's row pair, and the origin column moves 16 pixels left, modulo
-      // the window's width, for every row pair down, so every read lands in one strip of the turned window. Two
-      // origin columns alternate in each row pair so that consecutive reads take different words.
-      SCENE_STRIP_TURN: begin
+      // The origin row is the even row of the quad's row pair, and the origin column starts at 8 strip and moves
+      // 16 pixels left, modulo the window's width, for every row pair down. Origin columns 2 apart alternate
+      // from quad to quad, so consecutive quads never share a footprint.
+      SCENE_STEP_LEFT: begin
         origin_planned = 1;
         origin_row = quad_row(index) - quad_row(index) % 2;
         origin_column = 8 * ((tile.strip - origin_row / 2 + 4) % 4) + 2 * (index % 2);
       end
-      // Origin (8, 1) on even quads and (10, 2) on odd ones. The even banks read footprint row 2 in strip 2 on
-      // every quad, a different word each time.
+      // origin (8, 1) on even quads and (10, 2) on odd ones, so every quad reads footprint row 2
       SCENE_FIXED_ROW: begin
         origin_planned = 1;
         origin_column = 8 + 2 * (index % 2);
@@ -484,6 +502,18 @@ module tru_tb;
         origin_planned = 1;
         origin_column = 23 - 8 * (index % 3);
         origin_row = 2 * (index % 3);
+      end
+      // origin (8, 0) on even quads and (10, 0) on odd ones, so footprint rows 0 and 1 on every quad
+      SCENE_FIXED_ROW_PAIR: begin
+        origin_planned = 1;
+        origin_column = 8 + 2 * (index % 2);
+        origin_row = 0;
+      end
+      // origin row qy + 7, the lowest that the clamp allows, and origin columns 8 and 10 in turn
+      SCENE_REACH_DOWN: begin
+        origin_planned = 1;
+        origin_column = 8 + 2 * (index % 2);
+        origin_row = quad_row(index) + 7;
       end
       default: ;
     endcase
@@ -513,19 +543,24 @@ module tru_tb;
     position = footprint(index, quad, first_of_column, last_of_column);
 
     // planned origin and history geometry on every pixel
+    // A downward field in a column's last tile reaches below the column, and those pixels have no history.
     if (origin_planned) begin
       if ((position[0].tx0 >>> 1) != origin_column || (position[0].ty0 >>> 1) != origin_row)
         fail($sformatf("fill_rate %s: tile %0d quad %0d has origin (%0d, %0d), planned (%0d, %0d)", scenario, tile_number, index,
                        position[0].tx0 >>> 1, position[0].ty0 >>> 1, origin_column, origin_row));
       for (int k = 0; k < 4; k++)
-        if (!position[k].geometry || position[k].virtual_row)
+        if (!position[k].geometry || (position[k].virtual_row && !(tile.scene == SCENE_REACH_DOWN && last_of_column)))
           fail($sformatf("fill_rate %s: tile %0d quad %0d pixel %0d without history geometry", scenario, tile_number, index, k));
     end
-    if (tile.scene == SCENE_STRIP_TURN) begin
-      int ring_row;
-      ring_row = (8 * tile_number + (position[0].ty0 >>> 1)) % 32;
-      if ((position[0].ty0 >>> 1) % 2 != 0 || ((position[0].tx0 >>> 1) / 8 + ring_row / 2) % 4 != tile.strip)
-        fail($sformatf("fill_rate %s: tile %0d quad %0d reads outside strip %0d", scenario, tile_number, index, tile.strip));
+    // the origin row is even and Ox + 4 Oy modulo 32 is 8 strip or 8 strip + 2 in every row pair
+    if (tile.scene == SCENE_STEP_LEFT) begin
+      int origin_x;
+      int origin_y;
+      origin_x = position[0].tx0 >>> 1;
+      origin_y = position[0].ty0 >>> 1;
+      if (origin_y % 2 != 0 || (origin_x + 4 * origin_y) % 32 != 8 * tile.strip + 2 * (index % 2))
+        fail($sformatf("fill_rate %s: tile %0d quad %0d has origin (%0d, %0d), off the line from column %0d that moves 16 pixels left for every row pair down",
+                       scenario, tile_number, index, origin_x, origin_y, 8 * tile.strip + 2 * (index % 2)));
     end
     settings = (index == 0) ? model.live_config() : model.tile_config;
     if (index == 0) settings.history_invalid = tile.invalid_quads == INVALID_FIRST || tile.invalid_quads == INVALID_ALL;
@@ -567,7 +602,8 @@ module tru_tb;
     // scene policy
     case (tile.scene)
       SCENE_STATIC, SCENE_PAN, SCENE_MIX, SCENE_RANDOM, SCENE_DOWN, SCENE_FIXED, SCENE_ZOOM, SCENE_STRIP, SCENE_STRIP_EDGE,
-      SCENE_STRIP_RANDOM, SCENE_FAR_PAN, SCENE_FAR_PAN_RANDOM, SCENE_STRIP_TURN, SCENE_FIXED_ROW, SCENE_COLUMN_CROSS: begin
+      SCENE_STRIP_RANDOM, SCENE_FAR_PAN, SCENE_FAR_PAN_RANDOM, SCENE_STEP_LEFT, SCENE_FIXED_ROW, SCENE_COLUMN_CROSS,
+      SCENE_FIXED_ROW_PAIR, SCENE_REACH_DOWN: begin
         int depth_percent;
         int color_percent;
         int clamp_percent;
@@ -740,8 +776,8 @@ module tru_tb;
     bit ok;
     value = op.rdata;
     if (op.identify) begin
-      if (value[31:12] !== 20'h54520 || value[7:0] !== 8'h04 || (value[11:8] !== 4'd2 && value[11:8] !== 4'd4))
-        fail($sformatf("ID register read 0x%08h, expected 0x54520204 or 0x54520404", value));
+      if (value[31:12] !== 20'h54520 || value[7:0] !== 8'h05 || (value[11:8] !== 4'd2 && value[11:8] !== 4'd4))
+        fail($sformatf("ID register read 0x%08h, expected 0x54520205 or 0x54520405", value));
       else
         model.lanes = int'(value[11:8]);
       return;
@@ -1829,24 +1865,36 @@ module tru_tb;
     reset_release_edge = cycle;
     scenario = what;
     fill_always_valid = 1;
+    allowed_waits.delete();
     traffic(0, 0, 0, 0, latency_low_bound, latency_high_bound);
   endtask
 
-  // A scenario that loses throughput is counted and the run goes on, so that every scenario reports. One that
-  // is only measured reports its waits, and every other check stays.
-  task automatic finish_scenario(output real cycles, input bit measure_only = 0);
+  // a wait of up to limit cycles that the scenario allows before the given quad
+  function automatic void allow_wait(longint quad, int limit);
+    allowed_waits.push_back('{quad: quad, limit: limit, seen: 0});
+  endfunction
+
+  // A scenario that loses throughput is counted and the run goes on, so that every scenario reports. A tile's
+  // cycles run from the take before its first quad to the take of its last, so a wait before a tile counts in
+  // that tile. Tiles with an allowed wait are left out of the rate, which is taken from the first of them on.
+  task automatic finish_scenario(output real cycles);
     string what;
     longint last_quad;
+    int step;
     int next;
     int waits;
     longint low_total;
     string first_wait;
+    int off_rate;
+    string first_off_rate;
+    longint first_rated;
+    int rated;
+    longint rated_cycles;
+    string problem;
     what = scenario;
     wait_idle();
+    step = 4 / model.lanes;
     last_quad = planned_quads() - 1;
-    cycles = tile_cycles(0, last_quad);
-    $display("fill_rate %s: %0d tiles, first quad taken at edge %0d after the reset and %0d after the first band's last beat, %s cycles per tile",
-             what, plan.size(), take_edges[0] - reset_release_edge, take_edges[0] - band_edge, format_cycles(cycles));
 
     // waits grouped by the quad that was held
     next = 0;
@@ -1855,36 +1903,96 @@ module tru_tb;
     while (next < stall_edges.size() && stall_edges[next] < take_edges[0]) next++;
     for (longint q = 1; q <= last_quad; q++) begin
       int low;
+      int allowed;
       low = 0;
       while (next < stall_edges.size() && stall_edges[next] < take_edges[q]) begin
         low++;
         next++;
       end
-      if (take_edges[q] - take_edges[q - 1] != low + 4 / model.lanes)
+      if (take_edges[q] - take_edges[q - 1] != low + step)
         fail($sformatf("fill_rate %s: quad_valid low before tile %0d quad %0d", what, q / 128, q % 128));
       if (low == 0) continue;
+      allowed = -1;
+      foreach (allowed_waits[a]) if (allowed_waits[a].quad == q) allowed = a;
+      if (allowed >= 0) begin
+        allowed_waits[allowed].seen = low;
+        if (low <= allowed_waits[allowed].limit) begin
+          $display("fill_rate %s: quad_ready low %0d cycles before tile %0d quad %0d (tile %0d of its column), allowed up to %0d",
+                   what, low, q / 128, q % 128, plan[q / 128].tile_in_column, allowed_waits[allowed].limit);
+          continue;
+        end
+      end
       if (waits == 0) first_wait = $sformatf("%0d cycles before tile %0d quad %0d", low, q / 128, q % 128);
-      if (waits < 64 && !measure_only)
-        $display("fill_rate %s: quad_ready low %0d cycles before tile %0d quad %0d (tile %0d of its column)",
-                 what, low, q / 128, q % 128, plan[q / 128].tile_in_column);
+      if (waits < 64)
+        $display("fill_rate %s: quad_ready low %0d cycles before tile %0d quad %0d (tile %0d of its column)%s",
+                 what, low, q / 128, q % 128, plan[q / 128].tile_in_column,
+                 (allowed >= 0) ? $sformatf(", over the %0d allowed", allowed_waits[allowed].limit) : "");
       waits++;
       low_total += low;
     end
-    if (waits > 64 && !measure_only) $display("fill_rate %s: %0d more waits", what, waits - 64);
-    if (measure_only) begin
-      $display("fill_rate %s: measured only, quad_ready low %0d cycles in %0d waits, %s cycles per tile",
-               what, low_total, waits, format_cycles(cycles));
-      final_checks();
-      return;
+    if (waits > 64) $display("fill_rate %s: %0d more waits", what, waits - 64);
+
+    // cycles of every tile without an allowed wait
+    first_rated = 0;
+    if (allowed_waits.size() > 0) begin
+      first_rated = plan.size();
+      foreach (allowed_waits[a]) if (allowed_waits[a].quad / 128 < first_rated) first_rated = allowed_waits[a].quad / 128;
     end
+    off_rate = 0;
+    rated = 0;
+    rated_cycles = 0;
+    for (longint t = 0; t < plan.size(); t++) begin
+      longint length;
+      bit excused;
+      length = take_edges[128 * t + 127] - ((t == 0) ? take_edges[0] - step : take_edges[128 * t - 1]);
+      excused = 0;
+      foreach (allowed_waits[a]) if (allowed_waits[a].quad / 128 == t) excused = 1;
+      if (excused) continue;
+      if (length != 128 * step) begin
+        if (off_rate == 0) first_off_rate = $sformatf("tile %0d in %0d cycles", t, length);
+        off_rate++;
+      end
+      if (t >= first_rated) begin
+        rated++;
+        rated_cycles += length;
+      end
+    end
+    cycles = (rated > 0) ? real'(rated_cycles) / real'(rated) : 0.0;
+    if (allowed_waits.size() == 0)
+      $display("fill_rate %s: %0d tiles, first quad taken at edge %0d after the reset and %0d after the first band's last beat, %s cycles per tile",
+               what, plan.size(), take_edges[0] - reset_release_edge, take_edges[0] - band_edge, format_cycles(cycles));
+    else
+      $display("fill_rate %s: %0d tiles, first quad taken at edge %0d after the reset and %0d after the first band's last beat, %s cycles per tile over the %0d tiles from tile %0d without an allowed wait",
+               what, plan.size(), take_edges[0] - reset_release_edge, take_edges[0] - band_edge, format_cycles(cycles), rated, first_rated);
 
     throughput_scenarios++;
-    if (waits > 0 || cycles != 512.0 / model.lanes) begin
+    if (waits > 0 || off_rate > 0) begin
       throughput_misses++;
-      $display("BENCH FAIL fill_rate %s: quad_ready low after the first quad with the fill always valid, first %s, %0d cycles in %0d waits, %s cycles per tile against %0d",
-               what, first_wait, low_total, waits, format_cycles(cycles), 512 / model.lanes);
+      problem = "";
+      if (waits > 0)
+        problem = $sformatf("quad_ready low after the first quad with the fill always valid, first %s, %0d cycles in %0d waits", first_wait, low_total, waits);
+      if (off_rate > 0)
+        problem = {problem, (problem != "") ? ", " : "", $sformatf("%0d tiles not at %0d cycles, first %s", off_rate, 128 * step, first_off_rate)};
+      $display("BENCH FAIL fill_rate %s: %s, %s cycles per tile against %0d", what, problem, format_cycles(cycles), 128 * step);
     end
     final_checks();
+  endtask
+
+  // one field in columns of 8 tiles and in 8 columns of one tile, reported as the worse of the two
+  task automatic fill_rate_field(string letter, string field, int scene);
+    real cycles;
+    real worst;
+    start_scenario($sformatf("case %s, %s, columns of 8 tiles", letter, field), 1, 100);
+    plan_columns(16, scene);
+    foreach (plan[t]) plan[t].strip = 1;
+    finish_scenario(worst);
+
+    start_scenario($sformatf("case %s, %s, columns of one tile", letter, field), 1, 100);
+    for (int t = 0; t < 8; t++) add_column(1, scene, 1, 1, t == 0);
+    foreach (plan[t]) plan[t].strip = 1;
+    finish_scenario(cycles);
+    if (cycles > worst) worst = cycles;
+    $display("FIGURE fill_rate_case_%s_tile_cycles %s", letter.tolower(), format_cycles(worst));
   endtask
 
   task automatic test_fill_rate();
@@ -1895,10 +2003,12 @@ module tru_tb;
     string names [3];
     int strips [2];
     int far_pans [3];
+    int heights [7];
+    int column_wait;
     real cycles;
     real worst;
     check_id();
-    watchdog_limit = 200000;
+    watchdog_limit = 300000;
 
     // case 1: steady pans beyond the 16 pixels of reach
     pans = '{'{640, 0}, '{-640, 0}, '{-2048, 0}, '{512, -96}, '{1024, 160}};
@@ -2012,37 +2122,36 @@ module tru_tb;
     if (cycles > worst) worst = cycles;
     $display("FIGURE fill_rate_far_pan_tile_cycles %s", format_cycles(worst));
 
-    // case 8: fields that keep one macro of each bank busy, measured only at four lanes
-    worst = 0;
-    start_scenario("case 8, origin column following the strip turn", 1, 100);
-    plan_columns(16, SCENE_STRIP_TURN);
-    foreach (plan[t]) plan[t].strip = 1;
-    finish_scenario(cycles, model.lanes == 4);
-    $display("FIGURE fill_rate_exception_strip_turn_tile_cycles %s", format_cycles(cycles));
-    if (cycles > worst) worst = cycles;
+    // case A: footprint row 2 on every quad
+    fill_rate_field("A", "origins (8, 1) and (10, 2) in turn", SCENE_FIXED_ROW);
 
-    start_scenario("case 8b, fixed even footprint row", 1, 100);
-    plan_columns(16, SCENE_FIXED_ROW);
-    finish_scenario(cycles, model.lanes == 4);
-    $display("FIGURE fill_rate_exception_fixed_row_tile_cycles %s", format_cycles(cycles));
-    if (cycles > worst) worst = cycles;
+    // case B: footprint rows 0 and 1 on every quad
+    fill_rate_field("B", "origins (8, 0) and (10, 0) in turn", SCENE_FIXED_ROW_PAIR);
 
-    start_scenario("case 8c, across a column boundary", 1, 100);
-    plan_columns(16, SCENE_COLUMN_CROSS);
-    finish_scenario(cycles, model.lanes == 4);
-    $display("FIGURE fill_rate_exception_column_boundary_tile_cycles %s", format_cycles(cycles));
-    if (cycles > worst) worst = cycles;
+    // case C: origin from column 8, 16 pixels left for every row pair down
+    fill_rate_field("C", "origin 16 pixels left for every row pair down", SCENE_STEP_LEFT);
 
-    start_scenario("case 8d, origin column following the strip turn in columns of one tile", 1, 100);
-    for (int t = 0; t < 8; t++) add_column(1, SCENE_STRIP_TURN, 1, 1, t == 0);
-    foreach (plan[t]) plan[t].strip = 1;
-    finish_scenario(cycles, model.lanes == 4);
-    $display("FIGURE fill_rate_exception_one_tile_columns_tile_cycles %s", format_cycles(cycles));
-    if (cycles > worst) worst = cycles;
+    // case D: footprints across column boundaries
+    fill_rate_field("D", "origins (23, 0), (15, 2) and (7, 4) in turn", SCENE_COLUMN_CROSS);
 
-    $display("FIGURE fill_rate_strip_turn_tile_cycles %s", format_cycles(worst));
-    if (model.lanes == 4)
-      $display("fill_rate case 8: the interface lists these fields as the exception to full rate at four lanes, so their rate is measured and not checked");
+    // case E: a reset into columns of one tile, then taller columns
+    // Each COLUMN_TILES write goes out at quad 20 of the column before. A write in a gap before the column
+    // would hold the quads and let the fill build its lead back up. Only the first quad of a tall column
+    // after a column of one tile may wait, for the column's second band.
+    heights = '{1, 1, 1, 8, 8, 1, 8};
+    start_scenario("case E, columns of 1, 1, 1, 8, 8, 1 and 8 tiles, origin row qy + 7 and origin columns 8 and 10 in turn", 1, 100);
+    foreach (heights[c]) begin
+      if (c > 0) begin
+        plan_height_early(heights[c], 20);
+        if (heights[c] > 1 && heights[c - 1] == 1) allow_wait(planned_quads(), 96);
+      end
+      add_column(heights[c], SCENE_REACH_DOWN, 1, 1, c == 0);
+    end
+    finish_scenario(cycles);
+    column_wait = 0;
+    foreach (allowed_waits[a]) if (allowed_waits[a].seen > column_wait) column_wait = allowed_waits[a].seen;
+    $display("FIGURE fill_rate_case_e_tile_cycles %s", format_cycles(cycles));
+    $display("FIGURE fill_rate_case_e_column_wait %0d", column_wait);
 
     if (throughput_misses > 0)
       fail($sformatf("fill_rate: %0d of %0d scenarios lost throughput with the fill always valid", throughput_misses, throughput_scenarios));
