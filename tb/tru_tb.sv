@@ -22,6 +22,7 @@ module tru_tb;
   localparam int SCENE_COLUMN_CROSS = 16;
   localparam int SCENE_FIXED_ROW_PAIR = 17;
   localparam int SCENE_REACH_DOWN   = 18;
+  localparam int SCENE_BUFFER_FILL  = 19;
 
   localparam int FAULT_NONE         = 0;
   localparam int FAULT_EXTRA_FIRST  = 1;
@@ -57,6 +58,7 @@ module tru_tb;
     int centre_x;
     int centre_y;
     int strip;
+    int hold_pattern;
   } tile_plan_t;
 
   typedef struct packed {
@@ -215,6 +217,8 @@ module tru_tb;
   realtime tile_start_time;
   int overlap_outcomes [5];
   bit [31:0] status_free;
+  bit fill_backlog_counting;
+  longint fill_full_cycles;
 
   bit quad_taken_now;
   bit fill_taken_now;
@@ -314,6 +318,7 @@ module tru_tb;
       entry.centre_x = 0;
       entry.centre_y = 0;
       entry.strip = 0;
+      entry.hold_pattern = 0;
       plan.push_back(entry);
     end
   endfunction
@@ -515,6 +520,24 @@ module tru_tb;
         origin_column = 8 + 2 * (index % 2);
         origin_row = quad_row(index) + 7;
       end
+      // Quads 0 to 63 read two whole quad rows of the tile's band, one window quad each. Quads 64 to 127 read
+      // the band above, with origin row qy - 8 (pattern 0), with origin row -1 so that only the odd rows read
+      // it (pattern 1), or from quad 96 on with origin row qy - 8 and their own quad before that (pattern 2).
+      SCENE_BUFFER_FILL: begin
+        if (index < 64) begin
+          origin_column = index % 32;
+          origin_row = index / 32 + ((tile.hold_pattern == 0) ? 0 : 1);
+          base_x = 16 * (2 * origin_column - 16 - 2 * quad_column(index));
+          base_y = 32 * (origin_row - quad_row(index));
+          // The right records of window quad column 31 are read as second taps, at 15/16, because a first tap
+          // there has no right neighbour in the window.
+          if (origin_column == 31) base_x -= 1;
+        end else if (tile.hold_pattern == 1) begin
+          base_y = -32 * (quad_row(index) + 1);
+        end else if (tile.hold_pattern == 0 || index >= 96) begin
+          base_y = -256;
+        end
+      end
       default: ;
     endcase
     if (origin_planned) begin
@@ -562,6 +585,10 @@ module tru_tb;
         fail($sformatf("fill_rate %s: tile %0d quad %0d has origin (%0d, %0d), off the line from column %0d that moves 16 pixels left for every row pair down",
                        scenario, tile_number, index, origin_x, origin_y, 8 * tile.strip + 2 * (index % 2)));
     end
+    if (tile.scene == SCENE_BUFFER_FILL && index < 64)
+      for (int k = 0; k < 4; k++)
+        if (!position[k].geometry || position[k].virtual_row)
+          fail($sformatf("history: tile %0d quad %0d pixel %0d, which reads back the fill buffer's beats, without history geometry", tile_number, index, k));
     settings = (index == 0) ? model.live_config() : model.tile_config;
     if (index == 0) settings.history_invalid = tile.invalid_quads == INVALID_FIRST || tile.invalid_quads == INVALID_ALL;
     pixels_with_history = 0;
@@ -626,6 +653,17 @@ module tru_tb;
           end else if (bound_min[which] - settings.color_tolerance - 8 >= 0) begin
             bound_max[which] = bound_min[which] - settings.color_tolerance - 1 - random_range(0, 7);
             bound_min[which] = bound_max[which];
+          end
+        end
+      end
+      // bounds one code wider than the quad's history, so that any change of a record's low color bits shows
+      SCENE_BUFFER_FILL: begin
+        for (int k = 0; k < 4; k++)
+          if (have[k] && chance(2)) depth[k] = depth_far(history[k].depth, settings.depth_tolerance);
+        if (pixels_with_history > 0) begin
+          for (int c = 0; c < 3; c++) begin
+            bound_min[c] -= 1;
+            bound_max[c] += 1;
           end
         end
       end
@@ -1172,6 +1210,15 @@ module tru_tb;
            || !model.idle() || pending_returns.size() > 0;
   endfunction
 
+  // Rows released by the block rows whose last quad was taken 32 or more edges ago. A fill beat below this
+  // plus 32 is inside the ring, so fill_ready low for it means that the fill buffer is full.
+  function automatic longint settled_release();
+    longint taken;
+    taken = model.quads_taken;
+    while (taken > 0 && take_edges[taken - 1] > cycle - 32) taken--;
+    return 4 * (taken / 64) - 8;
+  endfunction
+
   function automatic void sample_gpu();
     quad_taken_now = 0;
     fill_taken_now = 0;
@@ -1208,6 +1255,7 @@ module tru_tb;
       return_edges.push_back(cycle);
     end
     if (drain_valid && drain_ready) check_drain();
+    if (fill_backlog_counting && fill_valid && !fill_ready && model.fill_beats / 16 < settled_release() + 32) fill_full_cycles++;
 
     if (quad_taken_now || fill_taken_now || shade_taken_now || result_valid || (drain_valid && drain_ready) || !busy()) last_progress = cycle;
     if (busy() && cycle - last_progress > 6000) fail("no transfer on any port for 6000 cycles while work is outstanding");
@@ -1538,6 +1586,7 @@ module tru_tb;
   endtask
 
   task automatic test_history();
+    longint first_tile;
     check_id();
     traffic(0, 0, 10, 10, 20, 200);
     add_column(7, SCENE_EDGES, 1, 1, 1);
@@ -1553,6 +1602,29 @@ module tru_tb;
     plan_write(6, 0, REG_DEPTH_TOLERANCE, 5);
     plan_write(6, 0, REG_COLOR_TOLERANCE, 3);
     wait_idle();
+
+    // fill buffer full of beats that later pixels read
+    // The quads wait before every tile until the fill reaches the ring's limit, so that band G + 3 arrives while
+    // quad rows 4 to 7 read band G - 1, in the same strip. Its first rows wait in the buffer until the tile
+    // ends, in entries and row parities that change with the tile's pattern, and tile G + 3 reads them back.
+    first_tile = plan.size();
+    quad_limit = 128 * first_tile;
+    add_column(8, SCENE_BUFFER_FILL, 0, 0, 1);
+    add_column(8, SCENE_BUFFER_FILL, 0, 0, 0);
+    for (longint t = first_tile; t < plan.size(); t++) plan[t].hold_pattern = int'((t - first_tile) % 3);
+    fill_full_cycles = 0;
+    fill_backlog_counting = 1;
+    for (longint t = first_tile; t < plan.size(); t++) begin
+      quad_limit = 128 * t;
+      while (model.fill_beats < 128 * ((t + 3 < plan.size()) ? t + 3 : plan.size())) @(posedge gpu_clk);
+    end
+    quad_limit = NO_LIMIT;
+    wait_idle();
+    fill_backlog_counting = 0;
+    $display("FIGURE fill_buffer_full_cycles %0d", fill_full_cycles);
+    // At two lanes the window is read only every other cycle, and the fill is written in between.
+    if (model.lanes == 4 && fill_full_cycles == 0)
+      fail("history: fill_ready never low for a beat inside the ring while quad rows 4 to 7 read the band that the fill was writing");
   endtask
 
   // Hold a tile until the one before it is taken, then start a register write and release the tile a chosen
