@@ -444,6 +444,92 @@ proc lighten_hold_buffers {round} {
     puts "ECO hold buffer: $count made smaller in round $round"
 }
 
+# Buffers between an input port and its register, in steps
+# The fill inputs reach their registers through about five BUFx2 hold buffers and the port's buffer, and the
+# bits leave a window of 10 to 20 ps between setup at SS and hold at FF (run 31: fill_data[293] at -0.25 ps
+# of setup and 12.5 ps of hold, fill_data[162] at 16.8 ps of setup and 3.6 ps of hold). A whole buffer moves
+# 30 ps at SS and 11 ps at FF, more than the window holds. So a buffer on such a path moves one step along
+# its ladder, faster for an end under 3 ps of setup while 7 ps of hold stay through it at FF, slower for an
+# end under 7 ps of hold while 5 ps of setup stay through it at SS. The HB2xp67 rungs are slower at FF than
+# BUFx2_R for less delay at SS.
+set ::buffer_ladders {
+    {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
+        HB2xp67_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+}
+
+proc ladder_step {master direction} {
+    foreach ladder $::buffer_ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index < 0} continue
+        return [lindex $ladder [expr {$index + $direction}]]
+    }
+    return ""
+}
+
+proc port_path_buffers {path} {
+    set names {}
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[regexp {^((hold|input)\d+)/Y$} $name -> inst_name]} {
+            lappend names $inst_name
+        }
+    }
+    return $names
+}
+
+proc step_port_buffers {round} {
+    set block [ord::get_db_block]
+    set faster 0
+    set slower 0
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -corner slow -slack_max 3.0 \
+        -group_path_count 50 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        foreach inst_name [port_path_buffers $path] {
+            set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0] slack]
+            if {$setup >= 3.0} break
+            set master [[[$block findInst $inst_name] getMaster] getName]
+            set step [ladder_step $master -1]
+            if {$step eq ""} continue
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$step] 0]
+            set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast \
+                -through [get_pins $inst_name/Y]] 0] slack]
+            set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0] slack]
+            if {$hold < 7.0 || $after <= $setup} {
+                replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            puts [format "ECO port buffer: %s %s to %s, setup %.1f to %.1f ps, hold %.1f ps (round %d)" \
+                $inst_name $master $step $setup $after $hold $round]
+            incr faster
+        }
+    }
+    foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -slack_max 7.0 \
+        -group_path_count 50 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        foreach inst_name [port_path_buffers $path] {
+            if {![string match hold* $inst_name]} continue
+            set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $end] 0] slack]
+            if {$hold >= 7.0} break
+            set master [[[$block findInst $inst_name] getMaster] getName]
+            set step [ladder_step $master 1]
+            if {$step eq ""} continue
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$step] 0]
+            set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow \
+                -through [get_pins $inst_name/Y]] 0] slack]
+            set after [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $end] 0] slack]
+            if {$setup < 5.0 || $after <= $hold} {
+                replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            puts [format "ECO port buffer: %s %s to %s, hold %.1f to %.1f ps, setup %.1f ps (round %d)" \
+                $inst_name $master $step $hold $after $setup $round]
+            incr slower
+        }
+    }
+    puts "ECO port buffer: $faster steps faster and $slower slower in round $round"
+}
+
 # Macro clock feeders away from their source
 # flow/clock_repair.tcl puts each macro's feeder on the driver of its source net, and run 27's tree put up
 # to four BUFx24 feeders on one driver, at a rail whose next strap of one net lay over a macro: static IR
@@ -730,6 +816,7 @@ proc eco_round {round} {
     # reads hold within 1.4 ps of sign-off (run 17, a fill input), because a port's input delay counts from
     # the mean clock arrival, which sign-off takes at each corner alone.
     repair_hold_in_two_passes repair_timing -hold_margin 7 {*}$::hold_setup_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
+    step_port_buffers $round
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
