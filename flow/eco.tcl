@@ -561,6 +561,40 @@ proc spread_macro_feeders {} {
     puts "ECO macro feeders: $moved moved toward their loads"
 }
 
+# Clock buffers at the west edge of channel B
+# Static IR drop on VSS is highest along the west edge of channel B, beside the MY column of banks 1 and 3:
+# on run 31 every rail node over 17 mV lay within 7 um of that edge, against 10 mV or less in the rest of
+# the channel and in channel A. Three tree buffers, which switch every cycle, stood there within 1.5 um of
+# one another, and the drop read 3.15% (22.1 mV) at the first of them against the 3% limit. Those three
+# move 6 um east along their row in the first round. Moving every tree buffer within 1.5 um of that column
+# (55 of them, 10 um) put the port registers up to 105 ps after their mean, and a rule by clusters of tree
+# buffers did not find these three before the ECO, so the cells are named.
+set ::channel_edge_moves {clkbuf_0_u_reproject__1210_ clkbuf_6_7_0_gpu_clk clkbuf_2_2_0_u_reproject__1210_}
+
+proc spread_channel_edge_clock_buffers {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach name $::channel_edge_moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "ECO channel edge: $name not found"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($x + 6.0 * $micron)}] $y
+        $inst setPlacementStatus PLACED
+        puts [format "ECO channel edge: %s moved 6 um east from (%.1f, %.1f)" $name \
+            [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+        incr moved
+    }
+    if {$moved} {
+        set ::clock_tree_built 1
+        source $::env(BLOCK_SDC)
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # Tree buffers fed across a macro
 # The tree builder may hang a buffer under a driver on the far side of a macro even though the driver's own
 # driver stands on the buffer's side. On run 29 clkbuf_leaf_5_gpu_clk in channel B fed clkbuf_leaf_9_gpu_clk
@@ -789,6 +823,7 @@ proc eco_round {round} {
     if {$round == 1} {
         spread_macro_feeders
         feed_from_parent
+        spread_channel_edge_clock_buffers
     }
     pull_in_port_registers $round
     speed_up_clock_gates $round
