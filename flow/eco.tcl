@@ -262,6 +262,17 @@ proc repair_clock_slew {round} {
                 puts [format "ECO clock slew: %s still at %.1f ps, driven by %s" [$net getName] $slew $by]
             }
             # Clock gates keep the size that the RTL gives them, and the macros' clock feeders stay as placed.
+            # A relay of the macro tree over the 50 ps limit only takes the next faster Vt in its place: on
+            # run 31 macro_relay_1_1, a BUFx24 of LVT, left macro_group_1's input at 50.4 ps.
+            if {$driver ne "" && $slew > 50.0 && [string match macro_relay_* [$driver getName]]} {
+                set name [[$driver getMaster] getName]
+                if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+                    $driver setDoNotTouch 0
+                    $driver swapMaster [[ord::get_db] findMaster $faster]
+                    $driver setDoNotTouch 1
+                    dict set resized [$driver getName] $faster
+                }
+            }
             if {$driver eq "" || [$driver isDoNotTouch] || [regexp {^ICG} [[$driver getMaster] getName]]} continue
 
             # Nor is the first buffer behind a clock gate made stronger, because the gate could not drive
@@ -344,6 +355,44 @@ proc repair_clock_slew {round} {
                 puts [format "ECO clock slew: %s not buffered at %.1f ps, the middle of its wire at (%.1f, %.1f) lies over %s" \
                     [$net getName] $far_slew $x $y $macro]
                 continue
+            }
+            # Halfway along either L of the wire, for a load beyond a macro whose straight middle lies over
+            # it. On run 31 the relays of clkbuf_3_1_0_u_window__11624_'s net, 85 um from channel B down to
+            # the south of bank 3, slid to the load in every round and left 52.7 ps at SS, while the L down
+            # channel B had its middle in the channel.
+            if {$macro ne ""} {
+                set half [expr {(abs($group_x - $driver_x) + abs($group_y - $driver_y)) / 2.0}]
+                foreach first {vertical horizontal} {
+                    if {$first eq "vertical"} {
+                        set leg [expr {abs($group_y - $driver_y)}]
+                        set sign_y [expr {$group_y >= $driver_y ? 1.0 : -1.0}]
+                        set sign_x [expr {$group_x >= $driver_x ? 1.0 : -1.0}]
+                        if {$half <= $leg} {
+                            set corner_x $driver_x
+                            set corner_y [expr {$driver_y + $sign_y * $half}]
+                        } else {
+                            set corner_x [expr {$driver_x + $sign_x * ($half - $leg)}]
+                            set corner_y $group_y
+                        }
+                    } else {
+                        set leg [expr {abs($group_x - $driver_x)}]
+                        set sign_y [expr {$group_y >= $driver_y ? 1.0 : -1.0}]
+                        set sign_x [expr {$group_x >= $driver_x ? 1.0 : -1.0}]
+                        if {$half <= $leg} {
+                            set corner_x [expr {$driver_x + $sign_x * $half}]
+                            set corner_y $driver_y
+                        } else {
+                            set corner_x $group_x
+                            set corner_y [expr {$driver_y + $sign_y * ($half - $leg)}]
+                        }
+                    }
+                    if {[macro_at $corner_x $corner_y] eq ""} {
+                        set x $corner_x
+                        set y $corner_y
+                        set macro ""
+                        break
+                    }
+                }
             }
             for {set share 0.55} {$macro ne "" && $share <= 1.0} {set share [expr {$share + 0.05}]} {
                 set x [expr {$driver_x + ($group_x - $driver_x) * $share}]
