@@ -202,6 +202,9 @@ against the requirements and the plan by a reviewer who had no part in it.
 Strips that turn with the row pair, release 1.6
 -----------------------------------------------
 
+Release 1.7 replaces the turned strips by bands of rows (below), so T1 to T3
+describe release 1.6.
+
 With fixed column strips an always-valid fill still stalled the quad stream
 when every read stayed on one column of the window: motion beyond the reach
 with the origin row changing on every quad (about 162 cycles a tile), and
@@ -225,14 +228,64 @@ range, and 646 pans, zooms, rotations and shears at 128 cycles a tile.
      - The exception was stated as an origin column that follows the turn, but other fields keep one row parity's strip busy too. With origins alternating between columns 8 and 10 and origin rows 1 and 2, the even footprint row is row 2 on every quad, with different words. With origin column 7 the footprint crosses a column boundary, and one strip of a parity is read by one bank or the other in every cycle. An unchanged word read again with another origin column (7 and 8) is not repeated.
      - medium
      - The exception is stated for each write slot: a beat waits while either bank of its row parity reads its strip, and a field slows the stream when it keeps one parity's strip busy in almost every cycle for longer than the buffer covers. A repeat and a write for each bank alone were not taken: they would remove the last two cases but not the first, which any placement of the window that the review considered allows, and the write choice would double.
-     - bench ``fill_rate`` cases 8 to 8d, measured at four lanes and held to full rate at two
+     - bench ``fill_rate`` cases A to D, full checks from release 1.7
    * - T2
      - The single figure of about 159 cycles a tile did not follow for the class. A field across a column boundary blocks half the beats, and columns of one or two tiles lose more, because the last tile's need hides no lost fill cycle.
      - low
-     - The interface gives the bench's measured range and names the cases.
-     - bench ``fill_rate`` cases 8 to 8d
+     - The interface gave the bench's measured range and named the cases.
+     - bench ``fill_rate`` cases A to D
    * - T3
      - The direction was not stated: the column must move left as the rows move down to hold one strip. Moved the other way, the strip moves by two and the rate is full.
      - low
      - Stated in the plan.
      - document only
+
+Strips by bands of rows, release 1.7
+------------------------------------
+
+With turned strips an always-valid fill still stalled the stream on fields
+that kept one macro of each bank busy, at 148 to 216 cycles a tile. In release
+1.7 each strip holds one band of eight ring rows, so the band that the fill
+writes while a tile is read lies in a strip that the tile never reads, and a
+half read whose row is virtual takes no macro cycle. Before layout the change
+had an independent review, which ran the bench at both lane counts, a probe bench with twelve origin fields (the reach's extremes,
+the virtual rows, random origins and random per-pixel motion) on columns of 1,
+2, 3 and 8 tiles, height changes, and gaps in the quad and drain streams, and
+an enumeration of all 262,144 inputs of the band, virtual and address decode
+against the placement rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - After a reset into a column of one tile, a later taller column whose footprints reach down into band G + 1 waited 41 cycles in every tile (about 159 cycles a tile) for as long as the fill stayed valid. Columns of one tile keep the fill only one band and 48 beats ahead, so in the taller column it writes band G + 1 while the tile reads it, and each stall frees only the next row that a quad needs.
+     - high
+     - The first quad of a column of more than one tile waits for the column's first two bands, as the first quad after a reset already did. That costs nothing when the fill is two bands ahead and one wait of about 80 cycles after columns of one tile. It changes the admission rule and the interface's first-quad rule for such a column.
+     - bench ``fill_rate`` case E (161.9 cycles a tile without the wait)
+   * - B2
+     - The same height change cost one wait of 4 cycles at quad row 3 of the taller column's first tile, on every field.
+     - low
+     - Removed by the fix of B1.
+     - bench ``fill_rate`` case E
+   * - B3
+     - None found for correctness: no fill write met a read, no result differed from the model, no virtual half was read, and the decode enumeration gave no mismatch.
+     - none
+     - None.
+     - assertion in ``history_window``, the bench's model
+   * - B4
+     - The band decode at stage 2 feeds ``read_busy`` into the write choice, which was on the worst placed path of earlier runs.
+     - low
+     - Timed in the layout of run 31: setup at SS is +3.3 ps at worst, on ``quad_valid`` into a configuration bank gate's enable, not on the write choice (runs/release_1_7.rst).
+     - sign-off timing
+   * - B5
+     - The window's header said two cycles ahead where the front end says three edges.
+     - minor
+     - Both say three edges.
+     - document only
+

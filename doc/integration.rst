@@ -6,10 +6,10 @@ cluster, with the pre-pass and the L2 port to the west and the dispatcher and th
 history writer to the east. This note is what the chip needs to place, connect,
 time and power a copy. The ports' behaviour is in doc/interface.rst.
 
-The figures are those of run 29, the layout of release 1.6, read from the
+The figures are those of run 31, the layout of release 1.7, read from the
 views that ``make views`` wrote from it (runs/views.rst), unless a figure names
-another run. What changed for a neighbour since release 1.5 is under
-`Release 1.6`_. The release notes (doc/release.rst) give the verdicts of the
+another run. What changed for a neighbour since release 1.6 is under
+`Release 1.7`_. The release notes (doc/release.rst) give the verdicts of the
 whole sign-off runs (see `Open items`_).
 
 Outline and pins
@@ -67,28 +67,28 @@ register port                 4 ns             ``reg_clk``
 ============================  ===============  ======================
 
 The timing views give each port's arcs at aged SS and aged FF. The table below
-is read from them (run 29), with an ideal clock edge at the block's clock pin
+is read from them (run 31), with an ideal clock edge at the block's clock pin
 as time 0. An input must arrive by the latest arrival and hold until the hold
 time. An output changes between its least and its greatest clock-to-output.
 For example, a quad word launched at the edge that reaches TRU's pin at 0 must
-arrive by 714.8 ps at SS and must not change before 259.0 ps. The hold times
+arrive by 732.6 ps at SS and must not change before 288.7 ps. The hold times
 are large because the block's registers are clocked long after its pin (see
 `Clocks`_).
 
 ===============  =======  =================  ================  =================  ================
 ports            count    SS latest or most  SS hold or least  FF latest or most  FF hold or least
 ===============  =======  =================  ================  =================  ================
-quad             293 in   714.8              259.0             726.1              188.9
-``quad_ready``   1 out    586.9              445.1             374.7              278.9
-fill             513 in   822.4              262.5             826.0              184.6
-``fill_ready``   1 out    615.7              453.7             393.6              290.3
-shade            129 in   784.0              285.9             805.6              188.2
-``shade_ready``  1 out    587.4              438.9             365.2              280.4
-result           153 out  591.8              399.2             354.4              243.0
-``drain_ready``  1 in     792.6              248.5             802.5              177.5
-drain            258 out  628.4              391.1             373.5              243.3
-register         41 in    9,381.1            38.1              9,706.6            32.7
-register         33 out   549.2              294.2             276.6              158.0
+quad             293 in   732.6              288.7             742.6              203.4
+``quad_ready``   1 out    614.5              456.5             384.9              282.8
+fill             513 in   845.4              306.0             841.3              200.0
+``fill_ready``   1 out    615.7              428.8             396.2              277.8
+shade            129 in   811.6              309.8             812.3              203.4
+``shade_ready``  1 out    591.7              425.1             376.4              272.4
+result           153 out  600.4              429.0             375.2              262.5
+``drain_ready``  1 in     820.1              275.5             807.3              187.3
+drain            258 out  632.2              411.2             390.2              261.8
+register         41 in    9,560.9            4.5               9,790.5            14.0
+register         33 out   511.1              274.0             265.5              150.1
 ===============  =======  =================  ================  =================  ================
 
 Times are in ps, from the ``VIEW PORTS`` lines of ``make views-check``. Inputs that no logic reads (``quad_data[303:293]``, ``quad_data[291]`` and
@@ -121,9 +121,9 @@ reg_clk     SS      42.5 ps                49.8 ps        57.4 ps
 reg_clk     FF      28.1 ps                34.2 ps        40.0 ps
 ==========  ======  =====================  =============  ===========
 
-The table is of run 22. On run 29 sign-off reads the mean arrival at the port
-registers, from which the port budgets count, as 342.5 ps at SS, 264.0 ps at TT
-and 221.8 ps at FF.
+The table is of run 22. On run 31 sign-off reads the mean arrival at the port
+registers, from which the port budgets count, as 366.8 ps at SS, 283.3 ps at TT
+and 238.6 ps at FF.
 
 The window macros are clocked early on purpose, to give their inputs the 50 ps
 of hold they need, so they set the earliest arrival of ``gpu_clk``. The earliest
@@ -179,7 +179,7 @@ chip strap, via or bump that reaches down to M8 must land on the block's M8
 strap of its own net, and the chip may route signals on M8 and M9 only between
 the straps. The LEF view draws every strap as a pin.
 
-The workload's power on run 29 is 128.7 mW at TT (release 1.5: 128.4 mW, release 1.4: 129.5 mW, release 1.3.2:
+The workload's power on run 31 is 130.6 mW at TT (release 1.6: 128.7 mW, release 1.5: 128.4 mW, release 1.4: 129.5 mW, release 1.3.2:
 128.5 mW, release 1.2: 175.3 mW). On run 22 the 20 macros took 55.9 mW, 28.0 mW of which is
 the specification's fixed figure for each macro, the registers 27.6 mW and the clock network
 13.8 mW.
@@ -189,11 +189,11 @@ clock gate section). Note that the macros' Liberty gives the clock pin's energy
 with no condition on the chip enable, so the saving against release 1.2 rests
 on the real macros' idle clock energy being near zero. The static IR limit is
 3% of the supply at TT (21.0 mV of 0.70 V) on each rail, and the drops of the
-levels add. The block's own analysis of run 29, at 128.7 mW with a bump array
-at 50 um on its M9 straps, read 2.20% (15.4 mV) on VDD, at a slew buffer beside a macro
-(188.4, 87.2 um), and 2.97% (20.8 mV) on VSS, at the level-1 clock buffer
-``clkbuf_1_0_0_gpu_clk`` (166.8, 118.8 um). That leaves only 0.03 points of the 3% on
-VSS for the chip's own drop up to the block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
+levels add. The block's own analysis of run 31, at 130.6 mW with a bump array
+at 50 um on its M9 straps, read 2.42% (17.0 mV) on VDD, at a hold buffer in channel A
+(74.6, 148.2 um), and 2.98% (20.9 mV) on VSS, at the macro clock buffer
+``macro_clock_14`` (166.8, 79.9 um) at the west edge of channel B. That leaves only 0.02
+points of the 3% on VSS for the chip's own drop up to the block's straps (runs/power_grid.rst has the grid's design). On M5 the VDD and
 VSS straps stand half a pitch apart since release 1.3.1, which the chip does
 not see: its straps are M8 and M9.
 
@@ -201,7 +201,7 @@ Scan
 ----
 
 The block has 60 scan chains, ``scan_in[59:0]`` and ``scan_out[59:0]``, of mux-D
-flops. The longest holds 484 flops (run 29), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
+flops. The longest holds 484 flops (run 31), with the spare flops in the chains. Chain 59 holds the ``reg_clk``
 registers and every other chain ``gpu_clk``'s. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` opens every
 clock gate and bypasses the reset synchronizers, and must be 0 in functional
@@ -273,6 +273,24 @@ resistances as sign-off makes it. Read a SPEF with the netlist view. The open
 timer does not find its flat instance names when the block is read from the
 DEF, because the hierarchy dividers in those names are not escaped.
 
+Release 1.7
+-----------
+
+Release 1.7 is a new layout (run 31) of RTL that changes where the history
+window keeps its words, when the first quad of a column of more than one tile
+is taken, and the ID revision. Outline, pins, pin order and the grid's M8 and
+M9 straps are those of release 1.4. For a neighbour:
+
+* A fill source that is always valid keeps the stream at one quad per cycle
+  for every motion field and column height (doc/interface.rst, History fill in).
+* The first quad of a column of more than one tile waits until the column's
+  first two bands have arrived, as the first quad after a reset already did.
+  With an always-valid fill this costs nothing, except one wait of about 80
+  cycles at the first taller column after columns of one tile. A fill source
+  must therefore send a column's second band before its first quad is taken.
+* ID reads revision 0x05 (0x54520405 at four lanes).
+* Release, the 15-cycle latency and every other port behaviour are unchanged.
+
 Release 1.6
 -----------
 
@@ -285,7 +303,7 @@ grid's M8 and M9 straps are those of release 1.4. For a neighbour:
   the reach. The fields that still slow it at four lanes are given in
   doc/interface.rst (History fill in).
 * ID reads revision 0x04 (0x54520404 at four lanes).
-* Admission, release, the 15-cycle latency and every port's behaviour are
+* Admission, release, the 15-cycle latency and every port's behaviour were
   unchanged.
 
 Release 1.5
@@ -311,35 +329,36 @@ and M9 straps are those of release 1.4. For a neighbour:
 Open items
 ----------
 
-The figures are of run 29 (release 1.6) unless said otherwise.
+The figures are of run 31 (release 1.7) unless said otherwise.
 
 ============================  ==================================================================
 item                          state
 ============================  ==================================================================
-sign-off                      the release notes (doc/release.rst) give the verdicts of the whole
-                              sign-off runs of release 1.6. Its slack is +4.3 ps of setup at SS,
-                              on ``scan_in[12]`` into ``u_fill/class_valid[94]``, and +6.7 ps
-                              of hold at FF, on ``fill_valid`` into ``u_fill/fill_ready_q``.
-                              Hold inside a block has been seen to read 4 to 6 ps worse in flat
-                              timing at a top than alone, so the chip should time the fill
-                              inputs flat
-data slew                     0 pins over the 100 ps limit, worst 94.5 ps at SS
-clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 49.9 ps at
-                              SS, and every upper net on M6 and M7 (our clock-tree check, on
-                              sign-off's extraction)
-global route                  53 tracks over at the first route and 53 after the repairs on
-                              the global routes (run 28: 24 and 22), runs/release_1_6.rst. The
+sign-off                      the release notes (doc/release.rst) give the verdict of the whole
+                              sign-off run of release 1.7. Its slack is +3.3 ps of setup at SS,
+                              on ``quad_valid`` into the enable of
+                              ``u_reproject/u_config_bank0_gate``, and +5.97 ps of hold at FF,
+                              on ``fill_data[487]`` into ``u_fill/beat_data[487]``, 0.03 ps under
+                              the block's +6 ps bar. Hold inside a block has been seen to read 4
+                              to 6 ps worse in flat timing at a top than alone, so the chip should
+                              time the fill inputs flat
+data slew                     0 pins over the 100 ps limit, worst 92.9 ps at SS
+clock slew                    every tree pin under 50 ps at SS, FF and TT, worst 49.6 ps at SS
+                              (our clock-tree check, on sign-off's extraction). One upper net,
+                              ``clknet_3_0_0_gpu_clk``, has two short M5 shapes at the east seam
+                              of channel B, against the rule that upper nets stay on M6 and M7
+global route                  25 tracks over at the first route and 47 after the repairs on
+                              the global routes (run 29: 53 and 53), runs/release_1_7.rst. The
                               router finishes with no fault (see signoff/pending)
-IR drop                       2.97% (VSS) and 2.20% (VDD) of 3% used by the block, which
-                              leaves 0.03 points for the chip on VSS
-timing views                  within 4.49 ps of the block at 60 ports, on the pessimistic side
+IR drop                       2.98% (VSS) and 2.42% (VDD) of 3% used by the block, which
+                              leaves 0.02 points for the chip on VSS
+timing views                  within 4.36 ps of the block at 60 ports, on the pessimistic side
 input hold, ideal edges       with the constraints of the timing views, whose inputs have no
-                              driving cell and so ideal transitions, hold reads -1.7 ps at SS
-                              and -3.2 ps at FF (``quad_data`` into ``u_reproject/input_quad[271]``,
-                              and shade inputs into ``u_writeback/port_data``). Sign-off's
-                              constraints, with a BUFx4 driving each input, read at least
-                              +11.5 ps at SS and +6.7 ps at FF. A chip that drives the inputs
-                              with edges sharper than a BUFx4's must time its own hold there
+                              driving cell and so ideal transitions, hold reads -0.2 ps at SS
+                              and -2.2 ps at FF. Sign-off's constraints, with a BUFx4 driving each
+                              input, read at least +16.0 ps at SS and +5.97 ps at FF. A chip that
+                              drives the inputs with edges sharper than a BUFx4's must time its
+                              own hold there
 shift mode                    no timing view, the chip times shift from the netlist and SPEF
 SRAM layouts                  empty cells in the GDS
 ============================  ==================================================================

@@ -143,29 +143,23 @@ beats, 128 beats. Rows come top to bottom and within a row ``j`` runs from 0
 row, column after column, with no band above a column's first tile and none
 below its last.
 
-After a reset the first quad is taken only once the first column's first two
-bands have arrived. For a column of one tile it waits for that tile's band and
-is then held 48 cycles more, so it is taken no sooner than 48 cycles after the
-band's last beat, and an always-valid fill gains that much lead. From then on a quad row is taken once every row that its
-footprints can reach has arrived. In steady state the stream runs about one
-band ahead of the quads, and TRU lowers ``fill_ready`` while the next beat's
+The first quad of a column of more than one tile, the first after a reset
+among them, is taken only once the column's first two bands have arrived.
+After a reset into a column of one tile the first quad waits for that tile's
+band and is then held 48 cycles more, so it is taken no sooner than 48 cycles
+after the band's last beat, and an always-valid fill gains that much lead.
+Otherwise a quad row is taken once every row that its footprints can reach has
+arrived. An always-valid fill runs about two bands ahead of the quads, and
+TRU lowers ``fill_ready`` while the next beat's
 ring row is still in use (see the plan, History window).
 
-A fill source that is always valid keeps the full rate, with one exception.
-Each macro has one port and at full rate takes a fill word every eight cycles,
-and a fill beat waits while either bank of its row parity reads its strip. The window's
-strips turn with the row pair (see the plan, History window), so pans, zooms,
-motion clamped at the window's edge and footprints that move from quad to quad
-within one column spread their reads over the strips in time. A field still
-slows the stream at four lanes if it keeps one row parity's strip busy in almost
-every cycle, each read a different word. That happens when a parity's
-footprint row stays in one row pair while the footprint stays in one 16-pixel
-column or on one column boundary, or moves down one row pair for each strip
-(16 pixels) that the footprint moves left. The bench's fields of that kind
-(``fill_rate`` cases 8 to 8d on release 1.6) run at 150 to 188 cycles a tile in
-columns of 8 tiles, and at 176 in columns of one tile, where each column's first
-quad waits for its band. At two lanes the reads
-leave every other cycle free, and every field keeps the full rate.
+A fill source that is always valid keeps the full rate, one quad a cycle at
+four lanes and one every other cycle at two, for every motion field and every
+column height. Each strip of the window holds one band of rows, and the band
+that such a fill writes while a tile is read is never read by that tile (see
+the plan, Fill sequencer). The one wait is at the first quad of a taller column
+after columns of one tile, which waits once, about 80 cycles, for the column's
+second band.
 
 Shaded-quad return in (west)
 ----------------------------
@@ -252,7 +246,7 @@ index  name              access  reset       fields
 6      STATUS            R/W1C   0x00000002  [0] sequence_error, sticky, write 1 to clear; [1] idle (read only); [2] history_invalid_seen, sticky, write 1 to clear (release 1.4.1)
 7      TILE_COUNT        R       0           [31:0] tiles whose last result has left, wraps
 8      RESHADE_COUNT     R       0           [31:0] reshaded pixels, wraps
-9      ID                R       0x54520n04  n = LANES; [7:0] revision: 0x01 in release 1.4, 0x02 in release 1.4.1, 0x03 in release 1.5 and 0x04 in release 1.6
+9      ID                R       0x54520n05  n = LANES; [7:0] revision: 0x01 in release 1.4, 0x02 in release 1.4.1, 0x03 in release 1.5, 0x04 in release 1.6 and 0x05 in release 1.7
 =====  ================  ======  ==========  ===============================================
 
 Unused bits read 0. ``reg_rdata`` is 0 after a write. ``TILE_COUNT``,

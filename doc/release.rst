@@ -1,6 +1,65 @@
 TRU releases
 ============
 
+Release 1.7
+-----------
+
+Release 1.7 of TRU is commit RELEASE_COMMIT. Each strip of the history window now
+holds one band of eight ring rows across the whole window instead of a turned
+16-pixel column (doc/spec.rst, History window), and a half read whose row lies in
+a virtual band takes no macro cycle. The band that an always-valid fill writes
+while a tile is read is then never read by that tile, so the fill keeps one quad
+per cycle for every motion field, where release 1.6 ran the bench's fields A to D
+at 148 to 216 cycles a tile. The first quad of a column of more than one tile now
+waits for the column's first two bands, as the first quad after a reset did, so
+that the fill keeps its lead after columns of one tile (one wait of 80 cycles at
+such a change in the bench). That changes the admission rule of a column's first
+quad and the interface's first-quad rule for such a column. ID reads revision
+0x05. Release, latency, ports and pins are unchanged.
+
+Its layout is run 31, made from synthesis on the new RTL (runs/release_1_7.rst).
+The routed ECO moves a buffer between an input port and its register one step
+along a ladder of Vt and hold cells where the end is short of setup or hold, and
+it moves the three tree buffers at the west edge of channel B, where the VSS
+rails' drop is highest, 6 um east.
+
+Sign-off of 1.7
+~~~~~~~~~~~~~~~
+
+The sign-off command ran whole with ``--record`` on the work build of run 31 and wrote
+``runs/signoff.csv``::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS | 0.00331 ns, quad_valid to u_reproject/u_config_bank0_gate/u_cell/ENA
+    hold/func/FF | 0.00597 ns, fill_data[487] to u_fill/beat_data[487]$_DFF_P_/D
+    port_skew/func/SS/gpu_clk | 0.024154 ns (at most 0.037035), mean 0.3668; 0 of 1472 port registers over
+    drop/VSS | 2.9843 % (at most 3), 20.9 mV at macro_clock_14 (166.806, 79.92)
+
+``make views`` and ``make views-check`` passed on run 31, with the netlist view proved equivalent to
+the RTL. CI passed on a clean clone of commit 8a1e549 with an empty HOME, in 41.7 minutes, beside the
+whole run; the later commits change documents and the record only. ``make signoff`` was not run from a
+clean clone of the release commit.
+
+====================================  ============================================
+check                                 release 1.7 (run 31)
+====================================  ============================================
+clock tree slew and layers            FAIL: every tree pin within 50 ps (worst 49.6 ps
+                                      at SS), but ``clknet_3_0_0_gpu_clk`` has two
+                                      short M5 shapes among 1,205 upper nets
+aged timing                           PASS, flop to flop +25.5 ps at SS
+Vt mix                                PASS, SLVT 20.2% of 129,954 cells
+scan shift                            PASS, 60 chains, longest 484 flops
+reset simulation                      PASS on the RTL and the netlist
+====================================  ============================================
+
+Open on this release: the clock tree check's layer rule fails on one trunk net, and so
+``make signoff`` fails although the sign-off command passes. Hold at FF is +5.97 ps, 0.03 ps
+under the block's +6 ps bar. The global-route overflow (25 and 47 tracks) is not zero.
+Static IR drop on VSS is 2.98% of the 3%. The logic cells (129,954) stay above 115,000. With
+the timing views' own constraints input hold reads -0.2 ps at SS and -2.2 ps at FF, which the
+integration notes give the chip. Trials p1 to p5 of the routed ECO were the candidates on the
+way (runs/release_1_7.rst).
+
 Release 1.6
 -----------
 

@@ -108,19 +108,21 @@ History window
 
 The window is 64 x 64 pixels, 32 x 32 quads, held in 16 fakeram7_64x256 macros
 behind ``sram_64x256``. They form four strips by four quad-parity banks. A
-strip holds one column of 16 pixels (8 quads) in each row pair, and the column
-turns by one strip from one row pair to the next. Quad ``(X, r)`` lies in bank
-``(X mod 2, r mod 2)`` of strip ``(X / 8 + r / 2) mod 4``, at address
-``4 (r / 2) + (X mod 8) / 2``, where ``r`` is the quad's ring row (below). A
-word is one quad (four records). For example, window quad columns 8 to 15 lie
-in strip 1 in ring rows 0 and 1, in strip 2 in rows 2 and 3, and in strip 0 in
-rows 6 and 7.
+strip holds one band of the ring, eight ring quad rows (16 pixel rows) across
+the whole window. Quad ``(X, r)`` lies in bank ``(X mod 2, r mod 2)`` of strip
+``r / 8``, at address ``16 ((r mod 8) / 2) + X / 2``, where ``r`` is the quad's
+ring row (below). A word is one quad (four records). For example, quad
+``(13, 11)`` lies in bank ``(1, 1)`` of strip 1, at address 22.
 
-The turn is there for the fill. A read that stays on one column of the window
-moves to the next strip whenever its rows move by a row pair, so reads on one
-column, such as those of motion beyond the reach or of footprints that move
-within 16 pixels from quad to quad, hold back that column's fill beats only
-while their rows stay in one row pair.
+The requirements describe the window as four column strips by four quad-parity
+banks. We keep that array of macros, the quad-parity banks, one quad to a
+word, the macro names and the floorplan, but a strip holds a band of rows
+instead of a column of 16 pixels. The reason is the fill. It writes every row
+across the whole window, so with column strips it shares a macro with any read,
+and a field whose reads keep one column's macros busy holds back part of every
+row that the fill brings. With bands, the rows that an always-valid fill writes
+while a tile is read lie in a strip that the tile does not read (see Fill
+sequencer below).
 
 Vertically the window is a ring of 32 quad rows. We number quad rows globally
 from reset: tile ``G`` (counted from reset over all columns) owns global quad
@@ -130,15 +132,17 @@ from ``8 G + qy - 8`` to ``8 G + qy + 8``.
 
 The 2 x 2 footprint needs one word from each bank, so every quad reads four
 macros. The two even banks read one footprint row and the two odd banks the
-other, each from one strip, or from two neighbouring ones when the footprint
-crosses a column boundary. The strips of the two rows differ by one when the
-rows lie in different row pairs. When a quad has the origin
-column of the quad before it, in the same tile, and the same row in one row
-parity, it repeats that half of the read: the front end marks it at stage 2,
-and the window leaves those two macros idle and keeps the words captured for
-the quad before. A repeated half takes no macro cycle, so it leaves that row
-parity's strip to the fill. The footprint's rows stay written and unreleased
-between the two quads, because both belong to one tile. Each bank captures the
+other, each from the strip of its row's band, so a quad reads one strip, or
+two neighbouring ones when its rows lie on either side of a band boundary.
+When a quad has the origin column of the quad before it, in the same tile, and
+the same row in one row parity, it repeats that half of the read: the front
+end marks it at stage 2, and the window leaves those two macros idle and keeps
+the words captured for the quad before. The footprint's rows stay written and
+unreleased between the two quads, because both belong to one tile. A half
+whose row lies in a virtual band (see `Tile columns`_) is marked in the same
+way and not read, because every tap on that row gives reason 1 and its words
+are never used. A repeated or virtual half takes no macro cycle, so it leaves
+that row parity's strip to the fill. Each bank captures the
 outputs of its own four macros, and its strip select picks the strip that was
 read, so only four words leave the window. They leave in bank order. Footprint
 quad ``(i, j)`` of origin ``(Ox, Oy)`` lies in bank ``((Ox + i) mod 2,
@@ -147,8 +151,8 @@ crossbar puts the 16 records back in footprint order as it picks the taps.
 
 Fill order and the ring. Fill beat ``m`` since reset (counting only beats
 taken) belongs to global row ``m / 16`` and pair ``j = m mod 16``, so it goes
-to strip ``(j / 4 + R / 2) mod 4`` at address ``4 (R mod 32 / 2) + j mod 4`` in
-the two banks of row parity ``R mod 2``. ``rows_written`` counts the global rows whose 16 beats
+to strip ``(R mod 32) / 8`` at address ``16 ((R mod 8) / 2) + j`` in the two
+banks of row parity ``R mod 2``. ``rows_written`` counts the global rows whose 16 beats
 have all been written into the macros.
 
 Release. ``rows_released`` counts the global rows that no admitted or later
@@ -170,16 +174,16 @@ starts at 0 would be set to -4 after tile 0's first block row). Both counts may
 reach the other end any number of cycles late, which costs only throughput, but
 the need and the release value are exact: one row tighter either way lets a
 read find a stale or unwritten row (see runs/model.rst). The first
-quad after the reset also waits for ``rows_written >= 16``. When the first
-column has one tile it waits for ``rows_written >= 8`` instead and then 48
-cycles more. Without that lead the fill and the quads start at the same rate,
-every beat held back by a strip read stalls the quads, and a 12-tile trial ran
-at 131 cycles a tile. A column of one tile needs only its own band, so the
-48-cycle hold gives the lead without asking the fill source for a second band
-before the first quad. Without the hold, the bench's static scene in columns
-of one tile waited 21 cycles before tile 1 and 13 before tile 2. Later column
-changes need no such wait, except under the fields that the Fill sequencer
-part below names, which hold back a band's beats.
+quad of a column of more than one tile, the first after a reset among them,
+also waits for ``rows_written >= 8 G + 16``, the column's first two bands. That
+gives an always-valid fill the lead of two bands that the Fill sequencer part
+below builds on. When the first column after a reset has one tile, its first
+quad waits for ``rows_written >= 8`` instead and then 48 cycles more. A column
+of one tile needs only its own band, so the 48-cycle hold gives the fill a lead
+without asking the source for a second band before the first quad. Columns of
+one tile keep that lead of one band and 48 beats, so the first quad of a taller
+column after them waits once for the fill to finish the column's second band,
+about 80 cycles.
 
 ``COLUMN_TILES`` is sampled at a column's first quad, and that quad also waits
 one cycle when the register changes just then, so the height used for admission
@@ -221,32 +225,23 @@ advances. A beat is taken only when its row is less than 8 rows past
 ``rows_written``.
 
 A beat held back by a read is caught up only while ``quad_ready`` is low,
-because at full rate the fill brings exactly one beat per quad, so the reads
-must leave each strip free often enough. With a static scene the even banks of
-block 0 read strips 1, 2, 2 and 3 for quad rows 0 to 3, four quads each, and
-the odd banks strips 1, 1, 2 and 2, so a strip is read for about 8 cycles at a
-time. Reads that stay on one column of the window, such as those of motion
-beyond the reach, where every origin clamps to one edge, or of footprints that
-move within 16 pixels from quad to quad, turn through the strips in the same
-way. A repeated half read leaves its strip free as well, which matters where
-the rows stay too (a 2x zoom, where neighbouring quads share their footprint).
-The 8-row bound on ``rows_written`` lets the fill go on while one strip's
-beats wait, and the bound is then the buffer, whose 16 entries hold one
-strip's beats of about 64 cycles. The first quad's lead after a reset is
-described under Admission.
-
-At full rate every macro takes a fill word every eight cycles, and a beat
-waits while either bank of its row parity reads its strip. So a field that keeps one
-parity's strip busy in almost every cycle, each read a different word, for
-longer than the buffer covers, still slows the stream. With the turning strips
-that needs a parity's footprint row to stay in one row pair while its
-footprint stays in one 16-pixel column or on one column boundary, or to move
-down one row pair for each strip that the column moves left. Moved the other
-way, the strip moves by two. A word read again with another origin column is
-not repeated (origins 7 and 8 read window column 8 for both). The bench
-measures four such fields at four lanes, its ``fill_rate`` cases 8 to 8d. At
-two lanes the reads leave every other cycle free, and every field keeps the
-full rate.
+because at full rate the fill brings exactly one beat per quad. The bands keep
+the fill's rows away from the reads. Tile ``G`` reads global rows ``8 G - 8``
+to ``8 G + 15``, that is bands ``G - 1`` to ``G + 1``, and a virtual band among
+them is not read. The first quad of a column of more than one tile waits until
+the column's first two bands are written, and the fill writes one band a tile,
+so an always-valid fill stays two bands ahead and writes band ``G + 2`` while
+tile ``G`` is read. That band is the one strip that the tile leaves alone, so
+no read holds its beats back. The fill meets a read only when it is more than
+two bands ahead, in band ``G + 3``, which shares strip ``(G - 1) mod 4`` with
+the tile's upper rows, and no quad needs those rows before tile ``G + 2``. In
+columns of one tile every read lies in band ``G`` and the fill writes bands
+``G + 1`` and ``G + 2``. So with the fill always valid the stream keeps one
+quad a cycle for every motion field. A column change costs no cycle, except
+the single wait of a taller column after columns of one tile (see Admission).
+The bench's ``fill_rate`` run checks it on fields chosen to keep one macro of each
+bank busy. The 8-row bound on ``rows_written`` lets the fill go on while beats
+of band ``G + 3`` wait.
 
 Tile columns
 ------------
@@ -258,7 +253,7 @@ their ring rows hold other data, and any tap on them gives reason 1. Because the
 last tile needs no band below it, the next column's first two bands arrive
 during the column's last two tiles, into the two ring bands that the virtual
 band and the finished bands leave free. In global numbering nothing changes at a
-column change, so it costs no cycle.
+column change, so it costs no cycle while the height stays the same.
 
 A column of one tile needs only its own band before its quads are taken.
 
@@ -420,8 +415,8 @@ Scan and clock gates
 Every flop but the reset synchronizers' is a mux-D scan flop in a chain of at
 most 500 flops that never mixes
 clock domains and never ends on a synchronizer's first stage. The chain count
-``SCAN_CHAINS`` is fixed in the RTL at 60. The longest chain of run 29 (release
-1.6) holds 484 flops, against the limit of 500. Chains are stitched by placement
+``SCAN_CHAINS`` is fixed in the RTL at 60. The longest chain of run 31 (release
+1.7) holds 484 flops, against the limit of 500. Chains are stitched by placement
 after the first global placement, and shared out again by clock leaf after the
 tree is built, so that few links join two leaves. The first and last flop of
 each chain are port registers (``scan_in`` and ``scan_out``), so each chain

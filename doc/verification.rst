@@ -41,7 +41,7 @@ making progress. All runs together take under 40 s.
    * - ``+test=both_resets``
      - both resets together at minimum length, in mid-traffic
    * - ``+test=fill_rate``
-     - every source always valid, each case from its own gpu reset, ``quad_ready`` never low after the first quad and exactly 128 cycles a tile (256 at two lanes): pans beyond the reach, 2x zooms about three tile corners, a different pan on each tile (a list of 34 and random pans up to 12 pixels), first columns of one tile (static, pan, random) with the first quad 48 to 60 cycles after the band's last beat, footprints within one 16-pixel column of the window with the origin column changing on every quad (columns 8 and 10 in turn, or drawn per quad from 8 to 14 and from 24 to 30), origin column 15 across two such columns with the row stepping by one on alternate quads, and pans of -40, +40 and +128 pixels with the origin row 4 quad rows above and below the quad on alternate quads (at +40 also 7 to 8 pixels drawn per quad). In case 8 the origin row is the even row of each row pair and the origin column moves 16 pixels left (modulo the 64-pixel window) for every row pair down, so every read lands in strip 1, with two origin columns in turn. Three more fields of that kind follow it. Case 8b has origin column 8 and row 1 on even quads and column 10 and row 2 on odd ones, so the even banks read footprint row 2 in strip 2 on every quad, each time a different word. Case 8c takes origin columns 23, 15 and 7 with rows 0, 2 and 4 in turn, so every footprint crosses a column boundary. Case 8d is case 8 in eight columns of one tile. The four cases are taken as the interface's listed exception, so at four lanes they are only measured (one ``FIGURE fill_rate_exception_<name>_tile_cycles`` each, and ``FIGURE fill_rate_strip_turn_tile_cycles`` for the worst of them), and at two lanes they are held to 256 cycles like every other case. The bench checks that every quad of these cases has its planned origin and that every pixel has history geometry. Every case checks its results, drain beats and ``quad_valid``.
+     - every source always valid, each case from its own gpu reset, ``quad_ready`` never low after the first quad and exactly 128 cycles a tile (256 at two lanes): pans beyond the reach, 2x zooms about three tile corners, a different pan on each tile (a list of 34 and random pans up to 12 pixels), first columns of one tile (static, pan, random) with the first quad 48 to 60 cycles after the band's last beat, footprints within one 16-pixel column of the window with the origin column changing on every quad (columns 8 and 10 in turn, or drawn per quad from 8 to 14 and from 24 to 30), origin column 15 across two such columns with the row stepping by one on alternate quads, and pans of -40, +40 and +128 pixels with the origin row 4 quad rows above and below the quad on alternate quads (at +40 also 7 to 8 pixels drawn per quad). Cases A to D take four origin fields, each in columns of 8 tiles and in columns of one tile. A has origin column 8 and row 1 on even quads and column 10 and row 2 on odd ones. B has origins (8, 0) and (10, 0) in turn. In C the origin row is the even row of each row pair and the origin column, 8 or 10 in turn in the first row pair, moves 16 pixels left (modulo the 64-pixel window) for every row pair down. D takes origin columns 23, 15 and 7 with rows 0, 2 and 4 in turn, so every footprint crosses a column boundary. Case E resets into columns of one tile and then runs columns of 1, 1, 1, 8, 8, 1 and 8 tiles, with ``COLUMN_TILES`` written during the column before, origin columns 8 and 10 in turn and every origin row at qy + 7, the lowest that the reach allows. Its one allowed wait is at the first quad of a taller column after columns of one tile, at most 96 cycles (``FIGURE fill_rate_case_e_column_wait``), and every other tile takes exactly 128 cycles. The bench checks that every quad of these cases has its planned origin and that every pixel has history geometry, apart from case E's pixels below a column's last tile, which must fail with reason 1. Every case checks its results, drain beats and ``quad_valid``.
 
 Besides the top-level bench, three unit benches in tests/unit/ check the window
 path, the lanes and the writeback against plain calculations, each with an
@@ -59,10 +59,9 @@ The sign-off bench may not override a parameter, so review case R4's run at
 two lanes is ``make lanes2``: it builds the same bench against a copy of the
 top whose ``LANES`` default is 2, and runs the workload. It gives
 ``FIGURE lanes 2``, ``FIGURE tile_cycles 256`` and ``FIGURE latency_cycles 16``.
-The other eleven runs also pass at two lanes (on commit 2726662's RTL and
+The other eleven runs also pass at two lanes (on commit 07a1d50's RTL and
 bench), but only the workload is in the target. At two lanes ``fill_rate``
-holds every case to 256 cycles a tile, cases 8 to 8d included, because the
-interface lists no exception there.
+holds every case to 256 cycles a tile.
 
 A bench takes at most twelve runs, so the second ``reset_sweep`` seed was
 dropped when ``history_invalid`` came in, and ``history`` and ``reg_reset``
@@ -81,6 +80,8 @@ first-quad check failed at 17 cycles after the band.
 
 Cases 5 and 7 failed on release 1.5's RTL (commit fe9766b): footprints within
 one column ran at 136.8 to 156.9 cycles a tile and the pans with the origin row
-changing on every quad at 161.7 to 162.4. On release 1.6's RTL (commit
-368da1d) cases 8, 8b, 8c and 8d run at 157.1, 150.1, 187.8 and 176 cycles a
-tile at four lanes.
+changing on every quad at 161.7 to 162.4. Cases A to D fail on release 1.6's
+RTL (commit 1b5e8ce) at four lanes, at 150.1, 176, 176 and 216.1 cycles a tile
+(the slower of each case's two heights). Case E fails at 161.9 cycles a tile
+on release 1.7's RTL without the two-band wait at a column's first quad, and a
+limit of 79 cycles for its allowed wait fails on the 80 cycles that it takes.

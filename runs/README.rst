@@ -45,6 +45,12 @@ e2     ECO, routed and filled  +4.8 ps    0         -7.9 ps    53 / 53     0    
 e3     ECO, routed and filled  +2.6 ps    0         +1.3 ps    53 / 53     0                                91dadf46ebdc
 e4     ECO, routed and filled  -5.0 ps    (h)       +7.0 ps    53 / 53     0                                91dadf46ebdc
 29     ECO, routed and filled  +4.8 ps    0         +6.9 ps    53 / 53     0     132,642    52,284 um2 70%  91dadf46ebdc
+30     ECO, routed and filled  +4.9 ps    0         +0.8 ps    17 / 17     0                                fc3970267488
+p1     ECO, routed and filled  +0.8 ps    0         +3.9 ps    25 / 47     0                                dfe48b0a2489
+p2     ECO, routed and filled  +2.4 ps    0         +5.4 ps    25 / 47     0                                dfe48b0a2489
+p4     ECO, routed and filled  -12.8 ps   (h)       -14.7 ps   25 / 47     0                                dfe48b0a2489
+p5     ECO, routed and filled  +2.7 ps    0         +5.5 ps    25 / 47     0                                dfe48b0a2489
+31     ECO, routed and filled  +2.7 ps    0         +6.6 ps    25 / 47     0     129,954    52,400 um2 70%  dfe48b0a2489
 =====  ======================  =========  ========  =========  ==========  ====  =========  ==============  ==============
 
 (a) Runs 2 to 4 were read in a session that loaded no wire parasitics (see (d)). Run 2 read +20.8 ps setup
@@ -136,6 +142,17 @@ through a buffer on its side. Its setup and hold are the routed ECO's last readi
 route-checks`` read in CI's run, its cells and area those of ``scripts/vt_mix.tcl``, and it is the layout
 of release 1.6. Sign-off's slack check read setup +4.3 ps at SS and hold +6.7 ps at FF.
 
+Run 30 is release 1.7's band placement before the two-band wait at a column's first quad, from synthesis on,
+set aside when that wait changed the RTL again; no sign-off ran on it. Run 31 is release 1.7's RTL from
+synthesis on (``release_1_7.rst``). Trials p1 to p5 are the routed ECO alone on its routed database: p1 with
+release 1.6's ECO, which sign-off read at -0.25 ps of setup on a fill input, p2 with the port path buffers
+moved along a ladder of cells, which sign-off's IR check read at 3.15% on VSS, and p4 with every tree buffer
+at channel B's west edge moved 10 um east. Trial p3, every tree buffer beside a macro moved, was stopped in
+its first round. Trial p5 is p2 with the three tree buffers of the IR hot spot moved 6 um east, and run 31 is
+p5 with the clock relays placed along an L of their wire and the macro tree relay's faster Vt; it is the
+layout of release 1.7. Its setup and hold are the routed ECO's last reading, and its cells and area those of
+``scripts/vt_mix.tcl``.
+
 (h) Not recorded: the ECO session prints the worst slack alone.
 
 Runs 3 to 18 share one netlist. The RTL snapshot of runs 7 to 12 was taken after edits for two lanes, and
@@ -168,3 +185,4 @@ Records
 * ``release_1_5.rst``: runs 25 to 28, the fill path's change, the macro clock feeds, IR drop and port
   skew, and trials m2 and t1.
 * ``release_1_6.rst``: the turning strips, run 29 and the routed ECO's trials e1 to e4.
+* ``release_1_7.rst``: the strips by bands of rows, runs 30 and 31 and the routed ECO's trials p1 to p5.

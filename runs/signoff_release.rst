@@ -1,5 +1,20 @@
-Whole sign-off of runs 29, 28, 27, 24, 23, 22, 21, 20, 18, 15 and 14
-====================================================================
+Whole sign-off of runs 31, 29, 28, 27, 24, 23, 22, 21, 20, 18, 15 and 14
+========================================================================
+
+Run 31 (release 1.7)
+--------------------
+
+Run 31, release 1.7's RTL from synthesis with the routed ECO of release_1_7.rst, went through the whole
+sign-off of ``signoff/tru.toml`` at ``-j 6`` with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=130.6 period_ns=0.7407 setup_slack_ns=0.00331 hold_slack_ns=0.00597 ...
+
+An earlier start of that run, with CI, our checks and an ECO trial beside it, ran the disk full: the
+bench printed no verdict in two runs and was stopped. The run above had the machine with CI and the views
+beside it and enough disk. ``make signoff`` was not run from a clean clone of the release commit, so the
+record check against the committed ``runs/signoff.csv`` has not run. CI passed on a clean clone of commit
+8a1e549 with an empty HOME, in 41.7 minutes.
 
 Run 29 (release 1.6)
 --------------------
