@@ -4,7 +4,7 @@ TRU releases
 Release 1.7
 -----------
 
-Release 1.7 of TRU is commit RELEASE_COMMIT. Each strip of the history window now
+Release 1.7 of TRU is commit e246f12. Each strip of the history window now
 holds one band of eight ring rows across the whole window instead of a turned
 16-pixel column (doc/spec.rst, History window), and a half read whose row lies in
 a virtual band takes no macro cycle. The band that an always-valid fill writes

@@ -12,7 +12,7 @@ that meets setup and hold at 1.35 GHz at SS with a 15-year aging grade.
 
 ![Layout of run 31, release 1.7](doc/layout.png)
 
-Release 1.7 is commit RELEASE_COMMIT, the layout of run 31. Each strip of the
+Release 1.7 is commit e246f12, the layout of run 31. Each strip of the
 history window now holds one band of eight ring rows across the whole window,
 so the band that an always-valid fill writes while a tile is read is never read
 by that tile, and the fill keeps one quad per cycle for every motion field. The
@@ -74,7 +74,8 @@ Our own checks passed on it apart from the clock tree check, which fails on
 one trunk net's layers (below): aged timing, Vt mix, scan shift and the reset
 simulation passed. CI passed on a clean clone of commit 8a1e549, the last
 commit that changes a file the build reads, with an empty HOME. The release
-commit was not rebuilt from a clean clone with `make signoff`, so the record
+commit e246f12 and the commit after it change documents and the record only.
+The release commit was not rebuilt from a clean clone with `make signoff`, so the record
 check against the committed runs/signoff.csv has not run.
 
 Not met or open:
